@@ -486,7 +486,10 @@ Test
 ----
 
 Every flop is a scan flop. Each partition has two chains and the top has eight, where chain ``k``
-is a top segment followed by chain ``k mod 2`` of partition ``k / 2``. The pclk flops sit at the
+is a top segment followed by chain ``k mod 2`` of partition ``k / 2``. Each top segment ends on a
+scan boundary register of the RTL (``scan_boundary[k]``, clocked by clk_core, sampling
+``scan_in[k]`` in functional mode), whose output is the partition chain's scan input, so that the
+RTL and the stitched netlist drive the partitions' scan inputs alike. The pclk flops sit at the
 start of one top segment behind a lockup latch, and the divider flops head a top segment behind a
 lockup latch. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with their test
 enable on ``scan_en``. In test mode the clock muxes select clk_core and the reset synchronizers are
@@ -499,3 +502,10 @@ RTL freeze
 The RTL is frozen at commit 6fcc8be. The partition's whole sign-off run and the top's routed runs
 were made on it, with line and branch coverage of 99.5% and 98.3%. A later RTL change needs a
 reason from a report, a review or a failing test.
+
+Changes after the freeze:
+
+- ``corr_top``: the eight scan boundary registers (see Test). The top's ``equiv`` and ``rtl`` checks
+  in run top-04 found each partition's ``scan_in`` pins driven from the end of a stitched top
+  segment in the netlist and from the ``scan_in`` ports in the RTL (``u_part*/scan_in`` unmatched
+  or differing). With the boundary registers both drive them from the same register.

@@ -149,6 +149,17 @@ module corr_top (
     .xing_res_windows(res_windows)
   );
 
+  // Scan boundary registers, one per top chain. Scan insertion stitches the top's flops of chain k
+  // ahead of scan_boundary[k], whose output is the scan input of chain k mod 2 of partition k / 2, so
+  // the RTL drives each partition's scan input as the stitched netlist does. In functional mode the
+  // register only samples scan_in, and the partitions read their scan input only while scan_en is
+  // high.
+  logic [7:0] scan_boundary;
+
+  always_ff @(posedge clk_core) begin
+    scan_boundary <= scan_in;
+  end
+
   // partitions
   logic [3:0]   reg_valid;
   logic         reg_write;
@@ -177,7 +188,7 @@ module corr_top (
     .dump_valid(dump_valid[0]),
     .dump_sof  (dump_sof[0]),
     .dump_data (dump_data[31:0]),
-    .scan_in   (scan_in[1:0]),
+    .scan_in   (scan_boundary[1:0]),
     .scan_out  (scan_out[1:0]),
     .scan_en   (scan_en),
     .test_mode (test_mode)
@@ -199,7 +210,7 @@ module corr_top (
     .dump_valid(dump_valid[1]),
     .dump_sof  (dump_sof[1]),
     .dump_data (dump_data[63:32]),
-    .scan_in   (scan_in[3:2]),
+    .scan_in   (scan_boundary[3:2]),
     .scan_out  (scan_out[3:2]),
     .scan_en   (scan_en),
     .test_mode (test_mode)
@@ -221,7 +232,7 @@ module corr_top (
     .dump_valid(dump_valid[2]),
     .dump_sof  (dump_sof[2]),
     .dump_data (dump_data[95:64]),
-    .scan_in   (scan_in[5:4]),
+    .scan_in   (scan_boundary[5:4]),
     .scan_out  (scan_out[5:4]),
     .scan_en   (scan_en),
     .test_mode (test_mode)
@@ -243,7 +254,7 @@ module corr_top (
     .dump_valid(dump_valid[3]),
     .dump_sof  (dump_sof[3]),
     .dump_data (dump_data[127:96]),
-    .scan_in   (scan_in[7:6]),
+    .scan_in   (scan_boundary[7:6]),
     .scan_out  (scan_out[7:6]),
     .scan_en   (scan_en),
     .test_mode (test_mode)

@@ -1,5 +1,6 @@
 # Where scan_in[k] already reaches a hardened block's scan_in pin, this level's flops form a segment
-# ahead of that pin, and the block's own chain carries it on to scan_out[k].
+# ahead of that pin, and the block's own chain carries it on to scan_out[k]. Where scan_in[k] feeds a
+# boundary register whose output reaches that pin, the segment ends on the boundary register.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -180,6 +181,7 @@ if {![llength $chains] || [lindex $chains end] != [llength $chains] - 1} {
     utl::error FLW 925 "scan_stitch: scan_in ports are missing or not numbered from 0: $chains"
 }
 set ends {}
+set boundaries {}
 foreach k $chains {
     set port_in [$block findBTerm "scan_in\[$k\]"]
     set port_out [$block findBTerm "scan_out\[$k\]"]
@@ -187,6 +189,26 @@ foreach k $chains {
         utl::error FLW 926 "scan_stitch: scan_in\[$k\] or scan_out\[$k\] is missing or unconnected"
     }
     lassign [::scan_forward [$port_in getNet]] head tail
+    # A boundary register of the RTL: scan_in[k] feeds only its D, and its Q reaches a hardened block's
+    # scan_in pin. It ends the segment and keeps its output wiring.
+    set boundary ""
+    if {$tail eq {}} {
+        set loads {}
+        foreach iterm [$head getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] == 1 && ![llength [$head getBTerms]] && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+            set candidate [[lindex $loads 0] getInst]
+            if {[$candidate findITerm SCD] ne "NULL" && [[$candidate findITerm Q] getNet] ne "NULL"} {
+                lassign [::scan_forward [[$candidate findITerm Q] getNet]] q_net q_tail
+                if {$q_tail ne {}} {
+                    set boundary $candidate
+                    set tail $q_tail
+                    dict set boundaries [$candidate getName] $k
+                }
+            }
+        }
+    }
     set start [::scan_center $port_in]
     if {$tail ne {}} {
         # segment ahead of a hardened block's chain, which must come out at scan_out[k]
@@ -221,13 +243,22 @@ foreach k $chains {
         set end_domain ""
         set finish [::scan_center $port_out]
     }
+    if {$boundary ne ""} {
+        if {[dict get $domain [$boundary getName]] ne $end_domain} {
+            utl::error FLW 934 "scan_stitch: boundary register [$boundary getName] is clocked from [dict get $domain [$boundary getName]], [$part getName] from $end_domain"
+        }
+        set finish [::scan_center $boundary]
+    }
     dict set ends $k [dict create head $head tail $tail placeholder $placeholder load $load \
-        domain $end_domain start $start finish $finish]
+        domain $end_domain start $start finish $finish boundary $boundary]
+}
+if {[dict size $boundaries]} {
+    puts "scan_stitch: [dict size $boundaries] boundary registers end their segments: [lsort [dict keys $boundaries]]"
 }
 
 # Items are single flops, synchroniser pairs and small domains. A domain smaller than half a chain is
 # kept whole at the head of one chain, so that it costs a single lockup latch.
-set count [llength $flops]
+set count [expr {[llength $flops] - [dict size $boundaries]}]
 set per_chain [expr {$count / [llength $chains]}]
 set sizes {}
 foreach inst $flops { dict incr sizes [dict get $domain [$inst getName]] }
@@ -242,7 +273,7 @@ foreach {key size} $sizes {
 foreach inst $flops {
     set name [$inst getName]
     set key [dict get $domain $name]
-    if {[dict exists $leader $name]} continue
+    if {[dict exists $leader $name] || [dict exists $boundaries $name]} continue
     set members [list $inst]
     if {[dict exists $follower $name]} { lappend members [dict get $follower $name] }
     if {[dict exists $heads $key]} {
@@ -391,6 +422,9 @@ foreach k $chains {
             set point [::scan_center [lindex $item end]]
         }
     }
+    if {[dict get $ends $k boundary] ne ""} {
+        lappend sequence [dict get $ends $k boundary]
+    }
     if {![llength $sequence]} {
         utl::error FLW 932 "scan_stitch: chain $k has no flops"
     }
@@ -438,8 +472,10 @@ foreach k $chains {
 
     # end of the segment or the chain
     if {$tail ne ""} {
-        $tail disconnect
-        $tail connect $net
+        if {[dict get $ends $k boundary] eq ""} {
+            $tail disconnect
+            $tail connect $net
+        }
         set ending "[[$tail getInst] getName]/[[$tail getMTerm] getName]"
     } else {
         # the tie goes once nothing else shares it

@@ -34,6 +34,32 @@ repair_design -slew_margin 30 -cap_margin 30
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# In shift mode presetn is a tester input timed against pclk, and its shortest path, into the reset
+# pins of the pclk reset synchronizer, missed removal by 0.047 ns at the fast corner in run top-04.
+# The flow's functional view has no hold check from presetn, where it is an asynchronous reset, so
+# the synchronizer's reset pins get a delay cell of their own, once.
+set rst_pins {}
+set rst_net ""
+foreach inst [$block getInsts] {
+    if {![string match {u_rst_pclk.stage[12]*} [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        utl::error FLW 963 "ECO: [$inst getName] has no connected RESET_B"
+    }
+    lappend rst_pins "[$inst getName]/RESET_B"
+    set rst_net [[$pin getNet] getName]
+}
+if {[llength $rst_pins] != 2} {
+    utl::error FLW 964 "ECO: found [llength $rst_pins] reset pins of u_rst_pclk, not 2"
+}
+set rst_driver [[[$block findNet $rst_net] getFirstOutput] getInst]
+if {![string match presetn_removal_delay* [$rst_driver getName]]} {
+    lassign [[lindex [lmap name $rst_pins {$block findInst [lindex [split $name /] 0]}] 0] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets $rst_net] -load_pins [get_pins $rst_pins] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name presetn_removal_delay -net_name presetn_removal
+    utl::info FLW 965 "ECO: delay cell ahead of [join $rst_pins {, }]"
+}
+
 # a new cell on a net that a partition drives needs its own antenna diode, as in global routing
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
