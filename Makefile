@@ -90,7 +90,10 @@ route-corr_top:
 finish-corr_top:
 	$(TOP_FLOW) finish
 
-TOP_ECO_HOLD_MARGIN ?= 0.05
+# The flow's two-corner session mixes the corners in the input delays' reference latency and in the
+# divided clocks' latency, so the top's hold repair takes a wider margin than the partition's: at
+# 0.05 ns, input hold at the fast corner missed at sign-off (run top-04); at 0.15 ns one round met it.
+TOP_ECO_HOLD_MARGIN ?= 0.15
 
 eco-corr_top:
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(TOP_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
