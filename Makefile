@@ -197,8 +197,9 @@ signoff: layouts
 	signoff run signoff/corr_top.toml || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts OWN_TOP=$(TOP_FINAL) || status=1; \
 	scripts/fourstate.sh || status=1; \
-	$(PYTHON) scripts/scan_shift.py corr_part $(PART_VIEWS)/6_final.v || status=1; \
-	$(PYTHON) scripts/scan_shift.py corr_top $(TOP_FINAL)/6_final.v --part-netlist $(PART_VIEWS)/6_final.v || status=1; \
+	$(PYTHON) scripts/scan_shift.py corr_part $(PART_VIEWS)/6_final.v --chains $(PART_RESULTS)/scan_chains.tsv || status=1; \
+	$(PYTHON) scripts/scan_shift.py corr_top $(TOP_FINAL)/6_final.v --chains $(TOP_RESULTS)/scan_chains.tsv \
+		--part-netlist $(PART_VIEWS)/6_final.v --part-chains $(PART_RESULTS)/scan_chains.tsv || status=1; \
 	exit $$status
 
 # the top's abstract for chip integration, one corner per session
