@@ -44,15 +44,16 @@ at the commit of this file.
      - crossing registers at 3.2 plus or minus 0.2 ns, others plus or minus 0.25 ns, partition
        tree 1.3 plus or minus 0.1 ns
      - crossing report and skew script (``make signoff-scripts``) at both corners; on the routed
-       top (run top-04) every crossing keeps its skew within 0.235 ns with positive slack
+       top (run top-05) every crossing keeps its skew within 0.219 ns with positive slack; the
+       latency bands themselves are missed by up to 0.14 ns on some crossing registers
    * - R5
      - divider flops at about 1.0 ns break the domain skew figure and need large shift hold
        delay; in shift mode the bypass skips the divider's clock-to-output
      - medium
      - divider flops are clock generation outside the domain window, head a top scan segment
        behind a lockup latch; the bypass input is delayed by the clock-to-output time
-     - skew script in shift mode; scan shift simulation through every chain passes on the routed
-       partition and on a placed top
+     - skew script in shift mode (0.515 ns in clk_core at the slow corner, run top-05); scan shift
+       simulation through every chain passes on the routed partition and the routed top
    * - R6
      - blocks arrive 532 or 534 cycles apart, and counts fixed at 2,048 break at widths other
        than 32
@@ -78,8 +79,8 @@ at the commit of this file.
      - SRAM figures at planned slew and load, hold delay budgeted per SRAM input, these cells
        counted before the outline is set
      - trial synthesis counts (``runs/trial_synthesis.rst``); the routed partition passed sign-off's
-       hold at every corner (+0.041 ns at the fast corner, run part-07); the routed top meets hold
-       but for ``presetn`` removal in shift mode
+       hold at every corner (+0.041 ns at the fast corner, run part-07), and so did the routed top
+       (+0.053 ns, run top-05)
    * - S1
      - a 16-bit gain with 14 fraction bits rounds the LMS update of a residual of 31 on a host of
        1024 to zero, so the loop stalls 30 dB short

@@ -130,6 +130,16 @@ the macros leave free.
      - 0
      - 0 (router), drc passes (first ECO round)
      - 443,600 um2 (sign-off)
+   * - `top-05 <top-05.rst>`_
+     - 2026-12-25
+     - 451260b
+     - GDS, one ECO round, sign-off (record)
+     - +0.760 (sign-off)
+     - 0
+     - +0.053 (sign-off, shift, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 442,398 um2 (sign-off)
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,
 for example ``make picture-corr_part PICTURE_STAGE=3_place PICTURE=$PWD/runs/images/part-06_placed.png``.
