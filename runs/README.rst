@@ -140,6 +140,16 @@ the macros leave free.
      - 0
      - 0 (sign-off drc)
      - 442,398 um2 (sign-off)
+   * - `clean-01 <clean-01.rst>`_
+     - 2026-12-25
+     - 451260b (commit 2132aa8)
+     - ``make signoff`` from a clean checkout: both levels SIGNOFF PASS
+     - +0.760 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 442,398 um2 (the same layout as top-05)
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,
 for example ``make picture-corr_part PICTURE_STAGE=3_place PICTURE=$PWD/runs/images/part-06_placed.png``.

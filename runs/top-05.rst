@@ -159,7 +159,13 @@ derate, one corner per session, in ns):
 The plan's bands are not all met: some clk_core crossing and hub registers land at up to 3.537 ns and
 the clk_div2 crossing registers at up to 3.430 ns against 3.4 ns, and four scan boundary registers
 (3.58 to 3.59 ns) and ``u_hub.reg_valid[2]`` (3.54 ns) lie above the 3.45 ns band of the other
-sinks. The crossing targets themselves are met in flat timing (below).
+sinks. The crossing targets themselves are met in flat timing (below). Read from the own scripts'
+arrival list: the whole clk_div2 domain lands about 0.19 ns late on average (3.36 to 3.49 ns), as
+in top-04, because the tree's targets leave out the share that routing adds; the late clk_core
+registers are the input stage's host sample registers (3.40 to 3.43 ns), ``u_hub.reg_valid[2]``,
+and boundary registers 4 to 7, which sit beside the scan ports at the south end of the west
+column, the sinks farthest from the clk_core pin. Correcting this needs new tree targets and a new
+route of the top; it was not tried in this run.
 
 Own scripts
 -----------

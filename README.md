@@ -12,31 +12,34 @@ canceller, the peak unit, the APB3 bridge and the clock and reset generation.
 
 A routed partition (run part-04): four accumulator SRAMs in the corners, the code SRAM at the east
 end of the logic channel, every pin on the west edge. The routed top is in
-`runs/images/top-04_routed.png`.
+`runs/images/top-05_routed.png` (run top-05).
 
-**State: the partition is signed off (SIGNOFF PASS, run part-07); the top is routed but not
-signed off.** The figures below come from commit cbbec56 and the runs named in each row (records
-in `runs/`).
+**State: both levels are signed off (SIGNOFF PASS).** `make signoff` on a fresh clone of commit
+2132aa8 with an empty build folder (run clean-01) rebuilt both levels and gave SIGNOFF PASS for
+`corr_part` and `corr_top`, with every own script passing. The figures below come from that
+commit's layouts, which equal those of runs part-07 (partition) and top-05 (top); records in
+`runs/`.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 115.2 MHz, every mode and corner, 5% OCV | setup +1.214 ns, hold +0.041 ns; SIGNOFF PASS | part-07, `signoff run signoff/corr_part.toml` |
-| clock, top | the same | setup +0.543 ns; hold and removal -0.047 ns on presetn in shift mode, every other path met | top-04 (t04_eco3), `--only timing` after the scan_in bound |
+| clock, top | the same | setup +0.760 ns, hold +0.053 ns; SIGNOFF PASS | top-05 (recorded), clean-01 (`make signoff`) |
+| flat timing, whole hierarchy | every mode and corner | setup +0.610 ns (func, slow), hold +0.060 ns (fast) | top-05, `make signoff-scripts` |
 | throughput | 533.34 cycles a block, 512-cycle pass, no drops | 533.33, 512, 0 | bench `test=workload` |
 | partition utilization | 52% | 51.6% | part-07 |
 | partition clock tree | 1.3 ns plus or minus 0.1 ns from its pin | 1.233 to 1.377 ns (slow), skew 0.166 ns | part-06, part-07 |
-| top trunk to partition pins | 1.9 ns, matched within 0.05 ns | 2.004 to 2.039 ns (slow, routed) | top-04 |
-| top registers | 3.2 ns plus or minus 0.25 (crossings 0.2) | 3.14 to 3.59 ns (slow, routed); a few input-stage and hub registers over 3.4 ns | top-04 |
-| insertion delay | 5.1 ns | 3.562 ns slow, 1.706 ns fast, every flop and SRAM, flat | top-04, `make signoff-scripts` |
-| crossing skew | 0.5 ns at every synchronous crossing, positive slack at both corners | at most 0.235 ns, all slacks positive | top-04, `make signoff-scripts` |
-| domain skew | 0.6 ns | at most 0.440 ns (clk_core, slow) | top-04, `make signoff-scripts` |
-| channels between partitions | 30 um at most | 20.16 um | top-04 |
-| static IR drop | 1.5% per level | partition 0.028%, top 0.063%, each fed at its own pins | part-07, top-04 (t04_eco) |
-| DRC, LVS | clean, no waiver | partition clean; top clean on t04_eco | part-07, top-04 |
-| cells | about 17,000 a partition and 13,000 at the top | 14,448 a partition, 31,221 at the top (89,013 as placed) | part-07, top-04 |
-| power (workload) | | partition 8.15 mW, top 38.4 mW with its four partitions | part-07, top-04 |
+| top trunk to partition pins | 1.9 ns, matched within 0.05 ns | 1.993 to 2.036 ns (slow, routed) | top-05 |
+| top registers | 3.2 ns plus or minus 0.25 (crossings 0.2) | 3.17 to 3.59 ns (slow, routed); some clk_core crossing and hub registers up to 3.54 ns, clk_div2 crossing registers up to 3.43 ns, four scan boundary registers at 3.58 to 3.59 ns | top-05 |
+| insertion delay | 5.1 ns | 3.591 ns slow, 1.728 ns fast, every flop and SRAM, flat | top-05, `make signoff-scripts` |
+| crossing skew | 0.5 ns at every synchronous crossing, positive slack at both corners | at most 0.219 ns, all slacks positive | top-05, `make signoff-scripts` |
+| domain skew | 0.6 ns | at most 0.443 ns in func, 0.515 ns in shift (clk_core, slow) | top-05, `make signoff-scripts` |
+| channels between partitions | 30 um at most | 20.16 um | top-05 |
+| static IR drop | 1.5% per level | partition 0.028%, top 0.103%, each fed at its own pins | part-07, top-05 |
+| DRC, LVS | clean, no waiver | clean at both levels | part-07, top-05 |
+| cells | about 17,000 a partition and 13,000 at the top | 14,448 a partition, 31,529 at the top as placed (25,549 logic cells, 2,540 registers) | part-07, top-05 |
+| power (workload) | | partition 8.15 mW, top 38.7 mW with its four partitions | part-07, top-05 |
 
 The top is about 2.4 times its planned cell count (`runs/trial_synthesis.rst`), which made its
 west column 230 um wide against the planned 200 um.
@@ -51,26 +54,32 @@ Closed:
   levels, bit-exactly against the model; line and branch coverage 99.5% and 98.3%; mutants pass at
   both levels, with the survivors listed in `tb/README.rst`.
 - The partition from RTL to GDS with scan, its own clock tree, the ECO stage and its views; its
-  whole sign-off run gives SIGNOFF PASS with recorded figures (`runs/signoff.csv`).
+  whole sign-off run gives SIGNOFF PASS with recorded figures (`runs/signoff.csv`). A second run
+  from an empty build folder in a fresh clone gave the same netlist, DEF, LEF and Liberty views
+  and the same GDS geometry, and SIGNOFF PASS.
+- The top from RTL to GDS by `make` (synthesis, scan with boundary registers, its own clock tree,
+  routing, one ECO round, GDS), with every sign-off check passing and its figures recorded
+  (`signoff/pending` is empty).
+- The own scripts (`make signoff-scripts`, scan shift simulation, four-state simulation) pass on
+  the final layouts.
+- `make signoff` from a clean checkout (run clean-01, 85 minutes on 8 threads): both levels
+  SIGNOFF PASS, flat timing in both modes at both corners, crossing report, skew and insertion
+  delay, layout targets, four-state and scan shift simulations all passing.
+- `make handoff` wrote GDS, LEF, Liberty (three corners), netlist, SPEF and SDC of both levels.
 - Early sign-off of both levels' constraints and the placement checks run in CI.
-- RTL freeze at commit 6fcc8be (the specification's RTL freeze section).
+- RTL freeze at commit 6fcc8be, with one later change: the top's scan boundary registers
+  (commit 451260b), for the reason given in the specification's RTL freeze section.
 
-Open (each sign-off miss stands in `signoff/pending` with its figure):
+Open:
 
-- The top's sign-off: a 0.047 ns removal miss on `presetn` at its synchronizer in shift mode (the
-  0.078 ns setup miss of a scan-data path into the pclk chain went with a 40 ns bound on `scan_in`
-  into pclk, checked by an `--only timing` run); the `equiv` and `rtl` checks compare the
-  partitions' `scan_in` pins that scan insertion rewires (a `tool:` row); 12 canceller registers
-  undecided in `rtl`; figures not recorded. The entries that cleared `structure`, `crossings` and
-  `clocks` were checked with `--only` runs, not in a whole run.
-- The top's final layout (t04_eco3) came from two ECO rounds run by hand after `make eco-corr_top`,
-  and from a placement whose synthesis was not redone after a constraint change, so `make` does not
-  yet rebuild it exactly. Its GDS was merged with the part-06 partition, one run before the signed
-  partition (part-07, the same LEF and pins).
-- The own scripts (`make signoff-scripts`) on the final top pass the crossing, skew, insertion and
-  layout targets and failed flat timing on the same two misses (setup -0.001 ns flat, removal
-  -0.047 ns in shift) before the `scan_in` bound was added; they were not run again after it; see
-  `runs/top-04.rst`.
+- The top's clock tree misses parts of the plan's latency bands (see the table above and
+  `runs/top-05.rst`); the crossing and domain skew targets are met in flat timing.
+- The top is over its planned cell count; the savings named in `runs/trial_synthesis.rst` are not
+  taken.
+- One canceller register (`u_canceller.lms_i[27]`) rests in the `rtl` check on 20,000 random
+  cycles, not a proof.
+- The stricter antenna deck of the closing notes marked two places inside the partitions' layout
+  with a reported ratio of 0 (`runs/top-05.rst`); not traced further.
 
 ## Build and test
 
@@ -88,6 +97,9 @@ and Python 3 with NumPy.
 | `make signoff-scripts` | flat timing, crossing report, skew and insertion delay, layout targets |
 | `scripts/fourstate.sh` | four-state reset simulation in Icarus |
 | `scripts/scan_shift.py LEVEL NETLIST` | scan shift simulation through every chain |
+
+The ECO and view stages are plain targets, so `make layouts`, `make signoff` and `make handoff`
+run them again each time; a rerun gives the same netlists and DEF files (run clean-01).
 
 The test command is `make ci`. `build/` may be a link to a cache folder; every result is rebuilt
 from committed files.
