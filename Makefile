@@ -208,12 +208,14 @@ abstract-corr_top:
 	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco ABSTRACT_SOURCE=6_final CORNERS=typ do-generate_abstract
 	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco ABSTRACT_SOURCE=6_final CORNERS=slow do-generate_abstract
 
-# hand-off views of both levels
+# hand-off views of both levels, their constraints and the crossing report of the flat timing at
+# both corners
 HANDOFF = $(BUILD_DIR)/handoff
 
 handoff: layouts abstract-corr_top
+	$(MAKE) --no-print-directory signoff-scripts OWN_TOP=$(TOP_FINAL)
 	mkdir -p $(HANDOFF)
-	for level in corr_part corr_top; do \
+	set -e; for level in corr_part corr_top; do \
 		if [ $$level = corr_part ]; then from=$(PART_VIEWS); else from=$(TOP_FINAL); fi; \
 		cp $$from/6_final.gds $(HANDOFF)/$$level.gds; \
 		cp $$from/6_final.v $(HANDOFF)/$$level.v; \
@@ -222,3 +224,4 @@ handoff: layouts abstract-corr_top
 		for corner in slow typ fast; do cp $$from/$${level}_$$corner.lib $(HANDOFF)/$${level}_$$corner.lib; done; \
 		for mode in func shift; do cp $(PROJECT_DIR)/constraints/$$level.$$mode.sdc $(HANDOFF)/; done; \
 	done
+	set -e; for corner in slow fast; do cp $(OWNCHECKS)/crossings_$$corner.txt $(OWNCHECKS)/crossings_$$corner.tsv $(HANDOFF)/; done

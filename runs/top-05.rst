@@ -171,7 +171,9 @@ Own scripts
 -----------
 
 ``make signoff-scripts OWN_TOP=.../base_eco``: flat timing of both final netlists with each
-partition's SPEF read by path, one corner per session, both modes; every session passed.
+partition's SPEF read by path, one corner per session, both modes; every session passed. The flat
+figures use the flow's nominal extraction at both corners, where the sign-off command uses maximum
+and minimum RC. The crossing report at both corners is in ``crossings/``.
 
 .. list-table::
    :header-rows: 1
