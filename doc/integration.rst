@@ -29,12 +29,15 @@ Views
    * - netlist
      - ``corr_top.v``
      - ``corr_part.v``
-   * - parasitics
-     - ``corr_top_{slow,fast}.spef``
-     - ``corr_part_{slow,fast}.spef``
+   * - parasitics (the flow's extraction, nominal RC)
+     - ``corr_top.spef``
+     - ``corr_part.spef``
    * - constraints
      - ``corr_top.func.sdc``, ``corr_top.shift.sdc``
      - ``corr_part.func.sdc``, ``corr_part.shift.sdc``
+   * - crossing report, flat timing of the whole hierarchy
+     - ``crossings_{slow,fast}.txt`` and ``.tsv``
+     -
 
 The timing views are written one corner per session, because with several corners loaded the
 fast view takes the slow corner's clock-to-output and hides hold misses at the level above.

@@ -65,7 +65,8 @@ Closed:
 - `make signoff` from a clean checkout (run clean-01, 85 minutes on 8 threads): both levels
   SIGNOFF PASS, flat timing in both modes at both corners, crossing report, skew and insertion
   delay, layout targets, four-state and scan shift simulations all passing.
-- `make handoff` wrote GDS, LEF, Liberty (three corners), netlist, SPEF and SDC of both levels.
+- `make handoff` wrote GDS, LEF, Liberty (three corners), netlist, SPEF and SDC of both levels and
+  the crossing report at both corners (also in `runs/crossings/`).
 - Early sign-off of both levels' constraints and the placement checks run in CI.
 - RTL freeze at commit 6fcc8be, with one later change: the top's scan boundary registers
   (commit 451260b), for the reason given in the specification's RTL freeze section.
@@ -93,7 +94,7 @@ and Python 3 with NumPy.
 | `python3 model/gen_cases.py` | regenerate `tests/cases/` |
 | `make layouts` | both levels from RTL to GDS, ECOs and partition views included |
 | `make signoff` | `make layouts`, then the sign-off command on each level and the own scripts |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the crossing report in `build/handoff/` |
 | `make signoff-scripts` | flat timing, crossing report, skew and insertion delay, layout targets |
 | `scripts/fourstate.sh` | four-state reset simulation in Icarus |
 | `scripts/scan_shift.py LEVEL NETLIST` | scan shift simulation through every chain |
