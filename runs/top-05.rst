@@ -219,8 +219,16 @@ simulation gave 1,120 checks with 0 errors.
 Probe: stricter antenna deck
 ----------------------------
 
-The closing notes' stricter copy of the kit's antenna deck (diodes of any size no longer credited)
-ran on the top's GDS in about 10 minutes. It marked two places, both inside the partitions' layout
-(at about x 1076.5, y 170 and x 254.6, y 2200, under Ant.b on Metal2 to TopMetal2), with a reported
-ratio of 0 and gate areas of 1.08 and 0.33 um2. These markers were not traced further; the
-sign-off command's antenna and drc checks pass at both levels.
+The closing notes' stricter copy of the kit's antenna deck (a diode counts only where it joins
+the net at the layer being judged) ran on the top's GDS in about 10 minutes and marked two nets:
+
+- the input gate of ``u_part1`` on ``res_i[0]`` (at x 254.5, y 2200): cumulative ratio 570 at
+  Metal4 (Metal4 alone 517) on 0.33 um2 of gate, with no diode counted. The top's net ``net9079``
+  has its diode ``antenna_part_249`` 22 um from the partition pin, so by this deck the diode joins
+  the net only above Metal4. The same pin of the other three partitions is not marked.
+- a net inside ``u_part3`` (at x 1076.5, y 170): ratio 219 at Metal2, within the 220 that the
+  closing notes allow to stand.
+
+The sign-off command's antenna and drc checks pass at both levels and do not see these. The first
+net is a real risk that an ECO should remove (a buffer or a diode joined below Metal4 beside the
+pin); it was found after the sign-off and clean runs and is not mended in this layout.

@@ -79,8 +79,11 @@ Open:
   taken.
 - One canceller register (`u_canceller.lms_i[27]`) rests in the `rtl` check on 20,000 random
   cycles, not a proof.
-- The stricter antenna deck of the closing notes marked two places inside the partitions' layout
-  with a reported ratio of 0 (`runs/top-05.rst`); not traced further.
+- The stricter antenna deck of the closing notes marks the input gate of `u_part1` on `res_i[0]`
+  at a cumulative ratio of 570 at Metal4 (limit 200): the top's diode beside that pin joins the net
+  only above Metal4 by that deck. The sign-off command's antenna and drc checks pass; the net needs
+  an ECO that is not done (`runs/top-05.rst`). A second mark, inside `u_part3`, is at 219, within
+  the 220 that the notes allow.
 
 ## Build and test
 
