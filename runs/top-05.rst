@@ -222,13 +222,14 @@ Probe: stricter antenna deck
 The closing notes' stricter copy of the kit's antenna deck (a diode counts only where it joins
 the net at the layer being judged) ran on the top's GDS in about 10 minutes and marked two nets:
 
-- the input gate of ``u_part1`` on ``res_i[0]`` (at x 254.5, y 2200): cumulative ratio 570 at
-  Metal4 (Metal4 alone 517) on 0.33 um2 of gate, with no diode counted. The top's net ``net9079``
-  has its diode ``antenna_part_249`` 22 um from the partition pin, so by this deck the diode joins
-  the net only above Metal4. The same pin of the other three partitions is not marked.
+- a gate inside ``u_part1`` beside its ``res_i[0]`` pin (at x 254.5, y 2200): cumulative ratio 570
+  at Metal4 (Metal4 alone 517) on 0.33 um2 of gate, with no diffusion counted on the net. In the
+  top's DEF, that pin's net ``net9079`` has its diode ``antenna_part_249`` joined to the pin's
+  Metal3 wire and its driver ``place9080`` joined through Metal4, so the mark does not match the
+  routed net as read from the DEF. The same pin of the other three partitions is not marked.
 - a net inside ``u_part3`` (at x 1076.5, y 170): ratio 219 at Metal2, within the 220 that the
   closing notes allow to stand.
 
-The sign-off command's antenna and drc checks pass at both levels and do not see these. The first
-net is a real risk that an ECO should remove (a buffer or a diode joined below Metal4 beside the
-pin); it was found after the sign-off and clean runs and is not mended in this layout.
+The sign-off command's antenna and drc checks pass at both levels. Why the deck counts no
+diffusion on the first net is not resolved; until it is, the net stands as a possible antenna
+risk, found after the sign-off and clean runs and not mended in this layout.
