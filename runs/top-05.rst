@@ -222,14 +222,18 @@ Probe: stricter antenna deck
 The closing notes' stricter copy of the kit's antenna deck (a diode counts only where it joins
 the net at the layer being judged) ran on the top's GDS in about 10 minutes and marked two nets:
 
-- a gate inside ``u_part1`` beside its ``res_i[0]`` pin (at x 254.5, y 2200): cumulative ratio 570
-  at Metal4 (Metal4 alone 517) on 0.33 um2 of gate, with no diffusion counted on the net. In the
-  top's DEF, that pin's net ``net9079`` has its diode ``antenna_part_249`` joined to the pin's
-  Metal3 wire and its driver ``place9080`` joined through Metal4, so the mark does not match the
-  routed net as read from the DEF. The same pin of the other three partitions is not marked.
+- the gate of ``hold7216`` inside ``u_part1`` (at x 254.5, y 2200), the only load of the
+  partition input ``res_q[2]``: cumulative ratio 570 at Metal4 (Metal4 alone 517) on 0.33 um2 of
+  gate, with no diffusion joined. In the top's DEF, that pin's net ``net9073`` leaves the pin on
+  Metal3 and Metal4 and reaches its diode ``antenna_part_255`` (14 um from the pin) only through a
+  Metal5 jumper, and its driver ``place9074`` through TopMetal1, so up to Metal4 the partition's
+  gate sees about 440 um of Metal4 with neither. The router's antenna check passed because the
+  partition's abstract carries no gate area. The same pin of the other partitions is not marked.
 - a net inside ``u_part3`` (at x 1076.5, y 170): ratio 219 at Metal2, within the 220 that the
   closing notes allow to stand.
 
-The sign-off command's antenna and drc checks pass at both levels. Why the deck counts no
-diffusion on the first net is not resolved; until it is, the net stands as a possible antenna
-risk, found after the sign-off and clean runs and not mended in this layout.
+The sign-off command's antenna and drc checks pass at both levels. The first net is an antenna
+risk that neither the flow nor the sign-off command sees. It was found after the sign-off and
+clean runs and is not mended in this layout; giving the partition's input pins their gate areas
+in a run-time copy of its LEF, so that the router's antenna repair counts them, would be the next
+step.

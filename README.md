@@ -79,12 +79,12 @@ Open:
   taken.
 - One canceller register (`u_canceller.lms_i[27]`) rests in the `rtl` check on 20,000 random
   cycles, not a proof.
-- The stricter antenna deck of the closing notes marks a gate inside `u_part1` beside its
-  `res_i[0]` pin at a cumulative ratio of 570 at Metal4 (limit 200) with no diffusion counted,
-  although the top's DEF shows that net's diode joined at Metal3 and its driver through Metal4.
-  The cause is not resolved, so the net stands as a possible antenna risk; the sign-off command's
-  antenna and drc checks pass (`runs/top-05.rst`). A second mark, inside `u_part3`, is at 219,
-  within the 220 that the notes allow.
+- The stricter antenna deck of the closing notes marks the gate behind `u_part1`'s `res_q[2]` input
+  at a cumulative ratio of 570 at Metal4 (limit 200): the top's route joins that pin's diode only
+  through a Metal5 jumper, and the router's antenna check could not see the partition's gate,
+  whose abstract has no gate area. The sign-off command's antenna and drc checks pass; the net is
+  not mended (`runs/top-05.rst`). A second mark, inside `u_part3`, is at 219, within the 220 that
+  the notes allow.
 
 ## Build and test
 
