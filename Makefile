@@ -100,6 +100,16 @@ eco-corr_top:
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/corr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
+# a copy of the partition's abstract with the gate area behind each input pin and the driver's diffusion
+# area on each output pin, for the top's antenna repair (run top-06, not yet the default: the signed top
+# reads the plain abstract). Use: make part-antenna-lef, then ADDITIONAL_LEFS=$(PART_ANTENNA_LEF)
+PART_ANTENNA_LEF = $(BUILD_DIR)/corr_part_antenna.lef
+
+.PHONY: part-antenna-lef
+part-antenna-lef:
+	$(PYTHON) $(PROJECT_DIR)/scripts/part_antenna_lef.py $(PART_VIEWS)/corr_part.lef $(PART_VIEWS)/6_final.def \
+		$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PART_ANTENNA_LEF)
+
 # the top's clock arrivals by group, one corner and mode per session
 CLOCK_STAGE ?= 4_cts
 CLOCK_CORNER ?= slow

@@ -234,6 +234,6 @@ the net at the layer being judged) ran on the top's GDS in about 10 minutes and 
 
 The sign-off command's antenna and drc checks pass at both levels. The first net is an antenna
 risk that neither the flow nor the sign-off command sees. It was found after the sign-off and
-clean runs and is not mended in this layout; giving the partition's input pins their gate areas
-in a run-time copy of its LEF, so that the router's antenna repair counts them, would be the next
-step.
+clean runs and is not mended in this layout. Giving the partition's input pins their gate areas
+in a copy of its abstract, so that the router's antenna repair counts them, brought the mark to
+203.9 in run top-06, which is not adopted yet.

@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+"""Copy of a hardened block's abstract LEF with antenna values on its signal pins.
+
+OpenROAD's abstract of a hardened block carries no antenna values, so the top's router cannot count
+the block's gates on a net that crosses its edge. This script reads the block's final DEF and the
+kit's cell LEF and gives each INPUT pin the gate area of the cells it feeds inside the block
+(ANTENNAGATEAREA, summed over the loads) and each OUTPUT pin the diffusion area of its driver
+(ANTENNADIFFAREA). The top's flow reads the copy in place of the abstract; sign-off reads the real
+layout.
+
+Usage: scripts/part_antenna_lef.py BLOCK.lef BLOCK.def KIT_CELLS.lef OUT.lef
+"""
+
+import re
+import sys
+from pathlib import Path
+
+
+class Failure(Exception):
+    pass
+
+
+def cell_areas(kit_lef):
+    """{(cell, pin): (gate_area, diff_area)} from the kit's LEF."""
+    areas = {}
+    cell = pin = None
+    for line in kit_lef.read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            cell = words[1]
+        elif words[0] == "PIN" and cell:
+            pin = words[1]
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+        elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and cell and pin:
+            gate, diff = areas.get((cell, pin), (0.0, 0.0))
+            value = float(words[1])
+            if words[0] == "ANTENNAGATEAREA":
+                gate += value
+            else:
+                diff += value
+            areas[(cell, pin)] = (gate, diff)
+    if len(areas) < 50:
+        raise Failure(f"{kit_lef}: only {len(areas)} cell pins with antenna values")
+    return areas
+
+
+def block_pins(block_def, areas):
+    """{port: (gate_area, diff_area)} summed over the cells on each port's net inside the block."""
+    text = block_def.read_text()
+    components = {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise Failure(f"{block_def} has no COMPONENTS section")
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M):
+        components[match.group(1)] = match.group(2)
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise Failure(f"{block_def} has no NETS section")
+    pins = {}
+    for net in re.split(r"^\s*-\s+", section.group(1), flags=re.M)[1:]:
+        head = net.split("+", 1)[0]
+        terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        ports = [pin for inst, pin in terms if inst == "PIN"]
+        if not ports:
+            continue
+        gate = diff = 0.0
+        for inst, pin in terms:
+            if inst == "PIN":
+                continue
+            if inst not in components:
+                raise Failure(f"{block_def}: net term {inst} is not a component")
+            g, d = areas.get((components[inst], pin), (0.0, 0.0))
+            gate += g
+            diff += d
+        for port in ports:
+            pins[port.replace("\\", "")] = (gate, diff)
+    if not pins:
+        raise Failure(f"{block_def}: no net reaches a port")
+    return pins
+
+
+def annotate(block_lef, pins):
+    lines = block_lef.read_text().splitlines(keepends=True)
+    out = []
+    pin = direction = None
+    annotated = 0
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin, direction = words[1], None
+        elif words[:1] == ["DIRECTION"]:
+            direction = words[1]
+        elif words[:1] == ["USE"] and pin and words[1].rstrip(";") == "SIGNAL":
+            out.append(line)
+            if pin not in pins:
+                raise Failure(f"{block_lef}: signal pin {pin} has no net in the block's DEF")
+            gate, diff = pins[pin]
+            if direction == "INPUT" and gate > 0.0:
+                out.append("    ANTENNAMODEL OXIDE1 ;\n")
+                out.append(f"    ANTENNAGATEAREA {gate:.4f} LAYER Metal1 ;\n")
+                annotated += 1
+            elif direction == "OUTPUT" and diff > 0.0:
+                out.append(f"    ANTENNADIFFAREA {diff:.4f} LAYER Metal1 ;\n")
+                annotated += 1
+            continue
+        out.append(line)
+    if annotated == 0:
+        raise Failure(f"{block_lef}: no pin annotated")
+    return "".join(out), annotated
+
+
+def main():
+    if len(sys.argv) != 5:
+        print(__doc__)
+        return 2
+    block_lef, block_def, kit_lef, out = map(Path, sys.argv[1:])
+    try:
+        for path in (block_lef, block_def, kit_lef):
+            if not path.is_file():
+                raise Failure(f"missing {path}")
+        text, annotated = annotate(block_lef, block_pins(block_def, cell_areas(kit_lef)))
+    except Failure as failure:
+        print(f"PART ANTENNA LEF FAIL: {failure}")
+        return 1
+    out.write_text(text)
+    print(f"part_antenna_lef: {annotated} pins annotated in {out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -80,11 +80,13 @@ Open:
 - One canceller register (`u_canceller.lms_i[27]`) rests in the `rtl` check on 20,000 random
   cycles, not a proof.
 - The stricter antenna deck of the closing notes marks the gate behind `u_part1`'s `res_q[2]` input
-  at a cumulative ratio of 570 at Metal4 (limit 200): the top's route joins that pin's diode only
-  through a Metal5 jumper, and the router's antenna check could not see the partition's gate,
-  whose abstract has no gate area. The sign-off command's antenna and drc checks pass; the net is
-  not mended (`runs/top-05.rst`). A second mark, inside `u_part3`, is at 219, within the 220 that
-  the notes allow.
+  at a cumulative ratio of 570 at Metal4 (limit 200) in the signed top: the top's route joins that
+  pin's diode only through a Metal5 jumper, and the router's antenna check could not see the
+  partition's gate, whose abstract has no gate area. The sign-off command's antenna and drc checks
+  pass. With the gate areas in a copy of the abstract (`make part-antenna-lef`), the top's router
+  repaired it to 203.9, every mark within the 220 that the notes allow, and timing still met (run
+  top-06); that layout is not adopted, since it needs a whole sign-off and a clean `make signoff`
+  of its own (`runs/top-05.rst`, `runs/top-06.rst`).
 
 ## Build and test
 
@@ -102,6 +104,7 @@ and Python 3 with NumPy.
 | `make signoff-scripts` | flat timing, crossing report, skew and insertion delay, layout targets |
 | `scripts/fourstate.sh` | four-state reset simulation in Icarus |
 | `scripts/scan_shift.py LEVEL NETLIST` | scan shift simulation through every chain |
+| `make part-antenna-lef` | a copy of the partition's abstract with its pins' gate and diffusion areas (run top-06; not yet read by the default flow) |
 
 The ECO and view stages are plain targets, so `make layouts`, `make signoff` and `make handoff`
 run them again each time; a rerun gives the same netlists and DEF files (run clean-01).
