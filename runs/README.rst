@@ -153,12 +153,12 @@ the macros leave free.
    * - `top-06 <top-06.rst>`_
      - 2026-12-25
      - 451260b (commit ee7a025 with the partition's gate areas in a copy of its abstract)
-     - GDS, one ECO round, sign-off of the layout and timing checks only (experiment, not adopted)
+     - GDS, one ECO round, whole sign-off: 30 passed, record failed (experiment, not adopted)
      - +0.725 (sign-off)
      - 0
      - +0.056 (sign-off)
      - 0
-     - 0 (router), drc not run
+     - 0 (sign-off drc)
      - 442,410 um2 (sign-off)
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,

@@ -60,11 +60,21 @@ placement, structure, equiv, antenna, grid, parasitics, electrical, slack, corne
 clocks, exceptions, sdc and routing on ``t06_eco`` (``build/lead/so_t06``): all 14 passed, setup
 +0.725 ns and hold +0.056 ns (top-05: +0.760 and +0.053), cell area 442,410 um2.
 
+A whole sign-off run on ``t06_eco`` followed (``signoff run`` with a copy of the configuration
+naming the t06 files, ``build/lead/so_t06_full``): 30 checks passed, drc, lvs, ir, power, rtl,
+bench, coverage, mutants and gatesim among them. It failed only ``record``, whose figures are those
+of top-05:
+
+::
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail excepted_endpoints: 213, recorded as 215 (within 0.02)
+
 Why it is not adopted
 ---------------------
 
-Adopting it changes the top's layout: it needs a whole sign-off run and a ``make signoff`` from a
-clean checkout on the new commit, which take about two hours together and did not fit in the time
-left after the probe. The signed layout (top-05, clean-01) keeps the plain abstract; the flow
-change (``ADDITIONAL_LEFS`` from ``make part-antenna-lef`` in the top's configuration) is the next
-step. drc, lvs, ir, power, rtl and the bench checks were not run on ``t06_eco``.
+Adopting it changes the top's layout: the flow change (``ADDITIONAL_LEFS`` from
+``make part-antenna-lef`` in the top's configuration), a run of the top from ``make``, a sign-off
+run with ``--record`` and a ``make signoff`` from a clean checkout on the new commit take about two
+and a half hours together, which did not fit in the time left after the probe. The signed layout
+(top-05, clean-01) keeps the plain abstract; the change is the next step.

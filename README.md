@@ -84,9 +84,10 @@ Open:
   pin's diode only through a Metal5 jumper, and the router's antenna check could not see the
   partition's gate, whose abstract has no gate area. The sign-off command's antenna and drc checks
   pass. With the gate areas in a copy of the abstract (`make part-antenna-lef`), the top's router
-  repaired it to 203.9, every mark within the 220 that the notes allow, and timing still met (run
-  top-06); that layout is not adopted, since it needs a whole sign-off and a clean `make signoff`
-  of its own (`runs/top-05.rst`, `runs/top-06.rst`).
+  repaired it to 203.9, every mark within the 220 that the notes allow, and a whole sign-off run
+  of that layout passed 30 checks, failing only `record` against top-05's figures (run top-06).
+  It is not adopted: that needs the flow change, a recorded run and a clean `make signoff` of its
+  own (`runs/top-05.rst`, `runs/top-06.rst`).
 
 ## Build and test
 
