@@ -18,7 +18,8 @@ end of the logic channel, every pin on the west edge. The routed top is in
 2132aa8 with an empty build folder (run clean-01) rebuilt both levels and gave SIGNOFF PASS for
 `corr_part` and `corr_top`, with every own script passing. The figures below come from that
 commit's layouts, which equal those of runs part-07 (partition) and top-05 (top); records in
-`runs/`. Later commits change documents, run records and the hand-off target only.
+`runs/`. Later commits change documents, run records and the hand-off target, and add the
+`part-antenna-lef` target, which the default flow does not use.
 
 ## Targets and measured results
 
