@@ -40,8 +40,8 @@ module corr_part #(
     .res_q(res_q),
     .res_toggle(res_toggle),
     .sample_valid(sample_valid),
-    .sample_i(sample_i),
-    .sample_q(sample_q),
+    .xing_res_i(sample_i),
+    .xing_res_q(sample_q),
     .epoch(epoch)
   );
 
@@ -143,9 +143,9 @@ module corr_part #(
     .acc_b0q(acc_b0q),
     .acc_b1i(acc_b1i),
     .acc_b1q(acc_b1q),
-    .dump_valid(dump_valid),
-    .dump_sof(dump_sof),
-    .dump_data(dump_data),
+    .xing_dump_valid(dump_valid),
+    .xing_dump_sof(dump_sof),
+    .xing_dump_data(dump_data),
     .state(state),
     .busy(busy),
     .dwell_epoch(dwell_epoch),

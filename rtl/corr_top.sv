@@ -144,7 +144,8 @@ module corr_top (
     .xing_res_i      (res_i),
     .xing_res_q      (res_q),
     .xing_res_toggle (res_toggle),
-    .gain            (gain),
+    .xing_gain_i     (gain[15:0]),
+    .xing_gain_q     (gain[31:16]),
     .xing_res_power  (res_power),
     .xing_res_windows(res_windows)
   );
@@ -311,7 +312,7 @@ module corr_top (
     .request_data    (request_data),
     .request_write   (request_write),
     .ack             (hub_ack),
-    .rdata           (hub_rdata),
+    .xing_rdata      (hub_rdata),
     .error           (hub_error),
     .reg_valid       (reg_valid),
     .reg_write       (reg_write),

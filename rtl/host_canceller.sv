@@ -14,7 +14,8 @@ module host_canceller (
   output logic      [3:0]  xing_res_i,
   output logic      [3:0]  xing_res_q,
   output logic             xing_res_toggle,
-  output wire logic [31:0] gain,
+  output logic      [15:0] xing_gain_i,
+  output logic      [15:0] xing_gain_q,
   output logic      [27:0] xing_res_power,
   output logic      [15:0] xing_res_windows
 );
@@ -68,11 +69,11 @@ module host_canceller (
     end
   end
 
-  // gain accumulators, the upper halves are read as GAIN
-  logic [31:0] xing_gain_i;
-  logic [31:0] xing_gain_q;
-
-  assign gain = {xing_gain_q[31:16], xing_gain_i[31:16]};
+  // gain accumulators
+  // Only the integer halves are read as GAIN in clk_core, so the fractions are kept apart and
+  // carry no crossing prefix.
+  logic [15:0] gain_fraction_i;
+  logic [15:0] gain_fraction_q;
 
   // sample sequence, one clk_div2 cycle a step
   logic seen_toggle;
@@ -125,8 +126,6 @@ module host_canceller (
   // Step 2 forms g * h, step 3 e * conj(h) and step 4 e_i**2 + e_q**2, where each e is split
   // into e >>> 7 and its low seven bits so that the square fits the 16x12 operands. The second
   // and third products take -e where a subtraction is needed, so both sums stay fixed.
-  logic signed [15:0] gain_i;
-  logic signed [15:0] gain_q;
   logic signed [14:0] error_i;
   logic signed [14:0] error_q;
   logic signed [15:0] mul_a [4];
@@ -135,15 +134,12 @@ module host_canceller (
   logic signed [28:0] sum_real;
   logic signed [28:0] sum_imag;
 
-  assign gain_i = xing_gain_i[31:16];
-  assign gain_q = xing_gain_q[31:16];
-
   always_comb begin
     if (stage1) begin
-      mul_a[0] = gain_i;
-      mul_a[1] = gain_q;
-      mul_a[2] = gain_i;
-      mul_a[3] = gain_q;
+      mul_a[0] = xing_gain_i;
+      mul_a[1] = xing_gain_q;
+      mul_a[2] = xing_gain_i;
+      mul_a[3] = xing_gain_q;
     end else begin
       mul_a[0] = 16'(error_i);
       mul_a[1] = -16'(error_q);
@@ -295,14 +291,18 @@ module host_canceller (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      xing_gain_i <= 32'd0;
-      xing_gain_q <= 32'd0;
+      xing_gain_i <= 16'd0;
+      xing_gain_q <= 16'd0;
+      gain_fraction_i <= 16'd0;
+      gain_fraction_q <= 16'd0;
     end else if (xing_set_mode == MODE_PRESET) begin
-      xing_gain_i <= {xing_set_preset_i, 16'd0};
-      xing_gain_q <= {xing_set_preset_q, 16'd0};
+      xing_gain_i <= xing_set_preset_i;
+      xing_gain_q <= xing_set_preset_q;
+      gain_fraction_i <= 16'd0;
+      gain_fraction_q <= 16'd0;
     end else if (stage4 && xing_set_mode == MODE_ADAPT) begin
-      xing_gain_i <= gain_add(xing_gain_i, step_i);
-      xing_gain_q <= gain_add(xing_gain_q, step_q);
+      {xing_gain_i, gain_fraction_i} <= gain_add({xing_gain_i, gain_fraction_i}, step_i);
+      {xing_gain_q, gain_fraction_q} <= gain_add({xing_gain_q, gain_fraction_q}, step_q);
     end
   end
 

@@ -24,9 +24,9 @@ module pass_control #(
   input  wire [31:0]  acc_b0q,
   input  wire [31:0]  acc_b1i,
   input  wire [31:0]  acc_b1q,
-  output wire         dump_valid,
-  output wire         dump_sof,
-  output wire [31:0]  dump_data,
+  output logic        xing_dump_valid,
+  output logic        xing_dump_sof,
+  output logic [31:0] xing_dump_data,
   output logic [1:0]  state,
   output wire         busy,
   output logic [12:0] dwell_epoch,
@@ -260,9 +260,6 @@ module pass_control #(
   // the dump starts once the last block is in and the last pass has written back.
   // delay d is read at step 16d+1, and its four words are launched at steps
   // 16d+3, 16d+7, 16d+11 and 16d+15, each held for four cycles.
-  logic [31:0] xing_dump_data;
-  logic        xing_dump_valid;
-  logic        xing_dump_sof;
   logic        word_step;
 
   assign dump_start = state == DWELL && blocks_left == 16'd0 && !pass_busy && !pass_load && !acc_add && !acc_write;
@@ -301,9 +298,5 @@ module pass_control #(
       endcase
     end
   end
-
-  assign dump_valid = xing_dump_valid;
-  assign dump_sof = xing_dump_sof;
-  assign dump_data = xing_dump_data;
 
 endmodule

@@ -10,7 +10,7 @@ module reg_hub #(
   input  wire logic [31:0]  request_data,
   input  wire logic         request_write,
   output logic              ack,
-  output logic      [31:0]  rdata,
+  output logic      [31:0]  xing_rdata,
   output logic              error,
   output logic      [3:0]   reg_valid,
   output logic              reg_write,
@@ -158,7 +158,7 @@ module reg_hub #(
     end
   end
 
-  // answers of the partitions; rdata and error are zero without reg_ack
+  // answers of the partitions; read data and error are zero without reg_ack
   logic [31:0] part_rdata;
   logic [3:0]  part_busy;
 
@@ -177,7 +177,7 @@ module reg_hub #(
     if (!rst_n) begin
       state <= IDLE;
       ack <= 1'b0;
-      rdata <= 32'd0;
+      xing_rdata <= 32'd0;
       error <= 1'b0;
       reg_valid <= 4'd0;
       reg_write <= 1'b0;
@@ -191,7 +191,7 @@ module reg_hub #(
       case (state)
         IDLE: begin
           if (armed && request_sync) begin
-            rdata <= 32'd0;
+            xing_rdata <= 32'd0;
             error <= 1'b0;
             unmapped <= (region > 4'd4);
             collect_busy <= busy_read;
@@ -223,13 +223,13 @@ module reg_hub #(
           end
         end
         LOCAL: begin
-          rdata <= local_rdata;
+          xing_rdata <= local_rdata;
           error <= local_error;
           ack <= 1'b1;
           state <= DONE;
         end
         FORWARD: begin
-          rdata <= rdata | (collect_busy ? 32'(part_busy) : part_rdata);
+          xing_rdata <= xing_rdata | (collect_busy ? 32'(part_busy) : part_rdata);
           error <= error | (|reg_error);
           waiting <= still_waiting;
           if (still_waiting == 4'd0) begin

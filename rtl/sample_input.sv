@@ -5,13 +5,11 @@ module sample_input (
   input  wire [3:0]  res_q,
   input  wire        res_toggle,
   output logic       sample_valid,
-  output wire [3:0]  sample_i,
-  output wire [3:0]  sample_q,
+  output logic [3:0] xing_res_i,
+  output logic [3:0] xing_res_q,
   output logic [12:0] epoch
 );
 
-  logic [3:0] xing_res_i;
-  logic [3:0] xing_res_q;
   logic       xing_res_toggle;
   logic       toggle_seen;
 
@@ -39,9 +37,6 @@ module sample_input (
       sample_valid <= xing_res_toggle != toggle_seen;
     end
   end
-
-  assign sample_i = xing_res_i;
-  assign sample_q = xing_res_q;
 
   // epoch count modulo 8191
   always_ff @(posedge clk or negedge rst_n) begin

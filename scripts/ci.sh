@@ -34,7 +34,7 @@ signoff_step() {
 }
 
 cases_fresh() {
-    python3 model/gen_cases.py "$out/cases" && diff -r tests/cases "$out/cases"
+    python3 model/gen_cases.py "$out/cases" && diff -r -x floorplan tests/cases "$out/cases"
 }
 
 step model-tests python3 model/test_model.py

@@ -9,6 +9,7 @@ if {$mode ne "func"} {
 
 set skew_limit 0.5
 set domains {clk_core clk_div2 clk_div4}
+set failures_before $::failures
 
 # every synchronous path between clk_core and a divided clock, slack with the derates of the constraints
 set pairs [dict create]
@@ -158,7 +159,6 @@ puts $summary "synchronous crossings at the $corner corner, mode func\n"
 puts $summary $header
 puts $header
 set unlisted 0
-set unnamed {}
 foreach group [lsort [dict keys $groups]] {
     lassign $group launch_clock launch_unit capture_clock capture_unit
     set data [dict get $groups $group]
@@ -175,9 +175,6 @@ foreach group [lsort [dict keys $groups]] {
     }
     set launch_registers [lsort -unique [dict get $data launch]]
     set capture_registers [lsort -unique [dict get $data capture]]
-    foreach register [concat $launch_registers $capture_registers] {
-        if {![string match xing_* $register] && $register ne "rdata"} { lappend unnamed $register }
-    }
     puts $table [join [list $corner $launch_clock $launch_unit $capture_clock $capture_unit [dict get $data count] \
         [join $launch_registers ,] [join $capture_registers ,] \
         "[ns [dict get $data launch_min]]..[ns [dict get $data launch_max]]" \
@@ -213,26 +210,50 @@ foreach pattern $expected {
     }
 }
 
-# registers by name against the registers found on crossing paths
-set named {}
-foreach cell [all_registers -cells] {
-    set name [get_full_name $cell]
-    if {[string match *xing_* [lindex [register_name $name] 1]]} { lappend named $name }
+# registers by name against the registers found on crossing paths. The specification finds every
+# crossing register by the xing_ prefix or as a synchronizer stage.
+# A synchronizer stage is any register of a reset_sync instance (u_rst_*) or a sync_2ff instance
+# (u_sync_*), since synthesis names a sync_2ff's second stage after its output port.
+proc query_of {unit register} {
+    if {[string match xing_* $register]} { return prefix }
+    set instance [lindex [split $unit ./] end]
+    if {[string match u_rst_* $instance] || [string match u_sync_* $instance]} { return synchronizer }
+    return ""
 }
+
 set on_paths {}
 dict for {key data} $pairs { lappend on_paths {*}$key }
 set on_paths [lsort -unique $on_paths]
+set by_query [dict create prefix 0 synchronizer 0]
+set unnamed {}
+foreach name $on_paths {
+    lassign [register_name $name] unit register
+    set query [query_of $unit $register]
+    if {$query eq ""} {
+        dict lappend unnamed "$unit.$register" $name
+        continue
+    }
+    dict incr by_query $query
+}
+
+set named {}
+foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {[string match xing_* [lindex [register_name $name] 1]]} { lappend named $name }
+}
 set idle {}
+set idle_count 0
 foreach name $named {
-    if {[lsearch -sorted -exact $on_paths $name] < 0} { lappend idle $name }
+    if {[lsearch -sorted -exact $on_paths $name] < 0} {
+        lassign [register_name $name] unit register
+        dict lappend idle "$unit.$register" $name
+        incr idle_count
+    }
 }
-set notes [list "registers named xing_: [llength $named], of which [expr {[llength $named] - [llength $idle]}] are on crossing paths"]
-if {[llength $idle]} {
-    lappend notes "xing_ registers on no crossing path: [join [lsort -unique [lmap name $idle {lindex [register_name $name] 1}]] {, }]"
-}
-if {[llength $unnamed]} {
-    lappend notes "crossing registers whose netlist name lacks the xing_ prefix: [join [lsort -unique $unnamed] {, }]"
-}
+
+set notes [list "registers on crossing paths: [llength $on_paths], found by the xing_ prefix [dict get $by_query prefix],\
+as synchronizer stages [dict get $by_query synchronizer]"]
+lappend notes "registers named xing_: [llength $named], of which [expr {[llength $named] - $idle_count}] are on crossing paths"
 if {$unlisted} {
     lappend notes "$unlisted crossing groups are not in the specification's table"
 }
@@ -240,6 +261,24 @@ lappend notes "skew is the capture register's propagated clock arrival minus the
 foreach note $notes {
     puts "  $note"
     puts $summary "\n$note"
+}
+
+dict for {register cells} $unnamed {
+    set message "crossing register $register ([llength $cells] [expr {[llength $cells] == 1 ? {flop} : {flops}}], e.g. [lindex $cells 0]) is found by none of the specification's queries"
+    fail $message
+    puts $summary "FAIL $message"
+}
+dict for {register cells} $idle {
+    set message "register $register ([llength $cells] [expr {[llength $cells] == 1 ? {flop} : {flops}}], e.g. [lindex $cells 0]) is named xing_ but is on no crossing path"
+    fail $message
+    puts $summary "FAIL $message"
+}
+
+set problems [expr {$::failures - $failures_before}]
+if {$problems} {
+    puts $summary "\ncrossing report FAILED: $problems problems"
+} else {
+    puts $summary "\ncrossing report passed"
 }
 close $table
 close $summary

@@ -114,7 +114,7 @@ reason = "held stable from before the request rises until the acknowledge falls;
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_hub.rdata", "u_hub.error"]
+from = ["u_hub.xing_rdata", "u_hub.error"]
 reason = "held stable while the acknowledge is high; the bridge takes them after the synchronized acknowledge"
 
 [[crossing]]
