@@ -24,7 +24,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # repairs on the routed placement; only new and resized cells move
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+# Sign-off extracts maximum RC at 1.12 times the nominal capacitance that the flow reads, so slew
+# gets a 20% margin: at 10% the code SRAM's A_ADDR[1] was left 0.023 ns over its limit at sign-off.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 set changed {}
