@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PART_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/corr_part/config.mk \
 	WORK_HOME=$(BUILD_DIR)/corr_part LEVEL_FILES="$(PART_FILES)"
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/corr_top/config.mk \
-	WORK_HOME=$(BUILD_DIR)/corr_top LEVEL_FILES="$(TOP_FILES)" PART_RESULTS=$(PART_VIEWS)
+	WORK_HOME=$(BUILD_DIR)/corr_top LEVEL_FILES="$(TOP_FILES)" PART_RESULTS=$(PART_VIEWS) PART_LEF=$(PART_ANTENNA_LEF)
 
 PART_RESULTS = $(BUILD_DIR)/corr_part/results/ihp-sg13g2/corr_part/$(FLOW_VARIANT)
 
@@ -27,7 +27,7 @@ PART_VIEWS = $(BUILD_DIR)/corr_part/results/ihp-sg13g2/corr_part/$(PART_VARIANT)
 TOP_RESULTS = $(BUILD_DIR)/corr_top/results/ihp-sg13g2/corr_top/$(FLOW_VARIANT)
 
 .PHONY: synth-corr_part floorplan-corr_part place-corr_part cts-corr_part grt-corr_part route-corr_part finish-corr_part eco-corr_part \
-	abstract-corr_part synth-corr_top floorplan-corr_top place-corr_top cts-corr_top route-corr_top \
+	abstract-corr_part synth-corr_top floorplan-corr_top place-corr_top cts-corr_top grt-corr_top route-corr_top \
 	finish-corr_top eco-corr_top clock-report-corr_top ci-flow ci-check early check-floorplan-corr_part check-floorplan-corr_top picture-corr_part picture-corr_top clean-corr_part clean-corr_top
 
 # partition
@@ -84,6 +84,9 @@ place-corr_top:
 cts-corr_top:
 	$(TOP_FLOW) cts
 
+grt-corr_top:
+	$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb
+
 route-corr_top:
 	$(TOP_FLOW) route
 
@@ -101,12 +104,13 @@ eco-corr_top:
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # a copy of the partition's abstract with the gate area behind each input pin and the driver's diffusion
-# area on each output pin, for the top's antenna repair (run top-06, not yet the default: the signed top
-# reads the plain abstract). Use: make part-antenna-lef, then ADDITIONAL_LEFS=$(PART_ANTENNA_LEF)
-PART_ANTENNA_LEF = $(BUILD_DIR)/corr_part_antenna.lef
+# area on each output pin, which the top reads, so that its antenna repair sees the partition's gates
+# It is kept out of the partition's results folder, where the GDS merge would read it beside the abstract.
+PART_ANTENNA_LEF = $(BUILD_DIR)/corr_part/antenna/$(PART_VARIANT)/corr_part_antenna.lef
 
 .PHONY: part-antenna-lef
 part-antenna-lef:
+	mkdir -p $(dir $(PART_ANTENNA_LEF))
 	$(PYTHON) $(PROJECT_DIR)/scripts/part_antenna_lef.py $(PART_VIEWS)/corr_part.lef $(PART_VIEWS)/6_final.def \
 		$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PART_ANTENNA_LEF)
 
@@ -188,6 +192,7 @@ ci:
 
 # the project's own sign-off scripts
 include $(PROJECT_DIR)/mk/signoff_scripts.mk
+include $(PROJECT_DIR)/mk/handoff.mk
 
 # every level from the RTL to GDS, ECOs and views included, then the sign-off command on each level
 # and the project's own scripts; each step runs, and the target fails when any of them does
@@ -198,6 +203,7 @@ layouts:
 	$(MAKE) --no-print-directory finish-corr_part
 	$(MAKE) --no-print-directory eco-corr_part
 	$(MAKE) --no-print-directory abstract-corr_part
+	$(MAKE) --no-print-directory part-antenna-lef
 	$(MAKE) --no-print-directory finish-corr_top
 	$(MAKE) --no-print-directory eco-corr_top
 
@@ -219,19 +225,10 @@ abstract-corr_top:
 	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco ABSTRACT_SOURCE=6_final CORNERS=slow do-generate_abstract
 
 # hand-off views of both levels, their constraints and the crossing report of the flat timing at
-# both corners
+# both corners, then the read-back of the top's views against its sign-off figures
 HANDOFF = $(BUILD_DIR)/handoff
 
 handoff: layouts abstract-corr_top
 	$(MAKE) --no-print-directory signoff-scripts OWN_TOP=$(TOP_FINAL)
-	mkdir -p $(HANDOFF)
-	set -e; for level in corr_part corr_top; do \
-		if [ $$level = corr_part ]; then from=$(PART_VIEWS); else from=$(TOP_FINAL); fi; \
-		cp $$from/6_final.gds $(HANDOFF)/$$level.gds; \
-		cp $$from/6_final.v $(HANDOFF)/$$level.v; \
-		cp $$from/6_final.spef $(HANDOFF)/$$level.spef; \
-		cp $$from/$$level.lef $(HANDOFF)/$$level.lef; \
-		for corner in slow typ fast; do cp $$from/$${level}_$$corner.lib $(HANDOFF)/$${level}_$$corner.lib; done; \
-		for mode in func shift; do cp $(PROJECT_DIR)/constraints/$$level.$$mode.sdc $(HANDOFF)/; done; \
-	done
-	set -e; for corner in slow fast; do cp $(OWNCHECKS)/crossings_$$corner.txt $(OWNCHECKS)/crossings_$$corner.tsv $(HANDOFF)/; done
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-readback

@@ -21,7 +21,8 @@ handoff-views:
 		for corner in slow typ fast; do cp $$from/$${level}_$$corner.lib $(HANDOFF)/; done; \
 	done
 	cp $(PART_ANTENNA_LEF) $(HANDOFF)/corr_part.lef
-	cp $(TOP_FINAL)/corr_top.lef $(HANDOFF)/corr_top.lef
+	$(PYTHON) $(PROJECT_DIR)/scripts/part_antenna_lef.py $(TOP_FINAL)/corr_top.lef $(TOP_FINAL)/6_final.def \
+		$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(HANDOFF)/corr_top.lef
 	set -e; for corner in slow fast; do cp $(OWNCHECKS)/crossings_$$corner.txt $(OWNCHECKS)/crossings_$$corner.tsv $(HANDOFF)/; done
 
 # netlist and parasitics at three RC corners, extracted afresh from each final database

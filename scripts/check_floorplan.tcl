@@ -273,7 +273,7 @@ if {$level eq "corr_part"} {
 if {$level eq "corr_top"} {
     lassign $core left bottom right top
 
-    # partitions stacked on the east edge, u_part0 at the north, channels of at most 30 um
+    # partitions stacked on the east edge, u_part0 north, channels of 30 um at most, peak band below
     set previous ""
     foreach index {0 1 2 3} {
         set inst [one_macro corr_part *u_part$index]
@@ -287,14 +287,17 @@ if {$level eq "corr_top"} {
         if {$index == 0 && ![near $y2 $top]} {
             fail "u_part0 is not at the north edge of the core"
         }
-        if {$index == 3 && ![near $y1 $bottom]} {
-            fail "u_part3 is not at the south edge of the core"
-        }
         if {$previous ne ""} {
             set channel [expr {$previous - $y2}]
             note [format "channel above u_part%d: %.2f um" $index $channel]
             if {$channel < 0 || $channel > 30.0} {
                 fail [format "channel above u_part%d is %.2f um, not 0 to 30 um" $index $channel]
+            }
+        }
+        if {$index == 3} {
+            note [format "peak band below u_part3: %.2f um" [expr {$y1 - $bottom}]]
+            if {[near $y1 $bottom]} {
+                fail "u_part3 is at the south edge of the core, with no peak band below it"
             }
         }
         set previous $y1
@@ -344,6 +347,64 @@ if {$level eq "corr_top"} {
         }
     }
     note "[llength $lines] TopMetal2 supply lines, $wide wider than 5 um"
+}
+
+# pin spacing: pins of one layer on one edge must not overlap and must keep the layer's minimum
+# spacing, and each must be at least the layer's minimum width along the edge
+set tech [[ord::get_db] getTech]
+lassign [box_list [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
+set edge_pins [dict create]
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            lassign [box_list $box] x1 y1 x2 y2
+            set layer_name [[$box getTechLayer] getName]
+            foreach side {west east south north} touches [list [near $x1 $die_x1] [near $x2 $die_x2] [near $y1 $die_y1] [near $y2 $die_y2]] {
+                if {!$touches} continue
+                set along [expr {$side in {west east} ? [list $y1 $y2] : [list $x1 $x2]}]
+                dict lappend edge_pins "$side $layer_name" [list {*}$along [$bterm getName]]
+            }
+        }
+    }
+}
+if {![dict size $edge_pins]} {
+    fail "no signal pin lies on an edge of the die"
+}
+dict for {key pins} $edge_pins {
+    lassign $key side layer_name
+    set layer [$tech findLayer $layer_name]
+    set spacing [um [$layer getSpacing]]
+    set width [um [$layer getWidth]]
+    set pins [lsort -real -index 0 $pins]
+    set count [llength $pins]
+    set closest ""
+    set crowded 0
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $pins $i] low high name
+        if {$high - $low < $width - 0.0005} {
+            fail [format "port %s on the %s edge is %.3f um wide, under the %s minimum width of %.3f um" $name $side [expr {$high - $low}] $layer_name $width]
+        }
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $pins $j] next_low next_high next_name
+            if {$next_name eq $name} continue
+            set gap [expr {$next_low - $high}]
+            if {$closest eq "" || $gap < $closest} { set closest $gap }
+            if {$gap >= $spacing - 0.0005} break
+            incr crowded
+            if {$crowded <= 10} {
+                set what [expr {$gap < 0 ? "overlaps" : [format "is %.3f um from" $gap]}]
+                fail [format "port %s at %.3f to %.3f um %s port %s at %.3f to %.3f um on the %s edge (%s, minimum spacing %.3f um)" \
+                    $next_name $next_low $next_high $what $name $low $high $side $layer_name $spacing]
+            }
+        }
+    }
+    if {$crowded > 10} {
+        fail "[expr {$crowded - 10}] more pairs of $layer_name pins on the $side edge are too close"
+    }
+    set closest [expr {$closest eq "" ? "-" : [format "%.3f um" $closest]}]
+    note [format "%s edge, %s: %d pins, closest gap %s, minimum spacing %.3f um, minimum width %.3f um" $side $layer_name \
+        [llength [lsort -unique [lmap entry $pins {lindex $entry 2}]]] $closest $spacing $width]
 }
 
 # scan chains run from each scan_in port through SCD pins to its scan_out port. Before stitching every

@@ -121,10 +121,31 @@ set block [ord::get_db_block]
 set per_micron [$block getDbUnitsPerMicron]
 puts "top from $top_odb"
 
+# outline
+set die [box_list [$block getDieArea]]
+set core [box_list [$block getCoreArea]]
+lassign $die dx1 dy1 dx2 dy2
+set die_width [expr {$dx2 - $dx1}]
+set die_height [expr {$dy2 - $dy1}]
+set ratio [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+set die_area [expr {$die_width * $die_height}]
+puts [format "die %.2f x %.2f um, aspect ratio %.2f:1 (limits 2.4 to 2.6), area %.0f um2 (limit 6200000)" \
+    $die_width $die_height $ratio $die_area]
+if {$ratio < 2.4 || $ratio > 2.6} {
+    fail [format "aspect ratio %.2f:1 is outside 2.4 to 2.6" $ratio]
+}
+if {$die_area > 6.2e6} {
+    fail [format "die area %.0f um2 is over 6200000 um2" $die_area]
+}
+
 # channels between the partitions
 set partitions {}
+set partition_names {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "corr_part"} { lappend partitions [box_list [$inst getBBox]] }
+    if {[[$inst getMaster] getName] eq "corr_part"} {
+        lappend partitions [box_list [$inst getBBox]]
+        dict set partition_names [$inst getName] [box_list [$inst getBBox]]
+    }
 }
 if {[llength $partitions] != 4} {
     fail "expected four partitions at the top, found [llength $partitions]"
@@ -139,8 +160,93 @@ foreach upper [lrange $partitions 0 end-1] lower [lrange $partitions 1 end] {
     }
 }
 
+# west column and south band
+# Each partition's halo is the hard blockage that covers it, so the column ends at the halos' west
+# edge and the band at the top of u_part3's halo.
+proc halo_of {box} {
+    lassign $box x1 y1 x2 y2
+    set halo $box
+    foreach blockage [$::block getBlockages] {
+        if {[$blockage isSoft]} continue
+        lassign [box_list [$blockage getBBox]] b1 b2 b3 b4
+        if {$b1 <= $x1 + 0.001 && $b2 <= $y1 + 0.001 && $b3 >= $x2 - 0.001 && $b4 >= $y2 - 0.001} {
+            set halo [list [expr {min([lindex $halo 0], $b1)}] [expr {min([lindex $halo 1], $b2)}] \
+                [expr {max([lindex $halo 2], $b3)}] [expr {max([lindex $halo 3], $b4)}]]
+        }
+    }
+    return $halo
+}
+
+lassign $core cx1 cy1 cx2 cy2
+set column_east ""
+set band_top ""
+dict for {name box} $partition_names {
+    set halo [halo_of $box]
+    if {$halo eq $box} {
+        fail "$name has no hard blockage for its halo"
+    }
+    if {$column_east eq "" || [lindex $halo 0] < $column_east} { set column_east [lindex $halo 0] }
+    if {$name eq "u_part3"} { set band_top [lindex $halo 1] }
+}
+if {$band_top eq ""} {
+    fail "u_part3 is missing, so the band has no north edge"
+    set band_top $cy1
+}
+if {$column_east eq ""} { set column_east $cx1 }
+set regions [dict create column [list $cx1 $band_top $column_east $cy2] band [list $cx1 $cy1 $cx2 $band_top]]
+set region_limits {column 50.0 band 70.0}
+
+set taken {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend taken [box_list [$inst getBBox]] }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { lappend taken [box_list [$blockage getBBox]] }
+}
+set region_cells [dict create column 0.0 band 0.0]
+set region_count [dict create column 0 band 0]
+set left_out 0
+set elsewhere 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [$master getName]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP} || [string match *fill* $name] || [string match *decap* $name]} {
+        incr left_out
+        continue
+    }
+    lassign [box_list [$inst getBBox]] x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2.0}]
+    set y [expr {($y1 + $y2) / 2.0}]
+    set inside 0
+    dict for {region box} $regions {
+        lassign $box rx1 ry1 rx2 ry2
+        if {$x >= $rx1 && $x < $rx2 && $y >= $ry1 && $y < $ry2} {
+            dict set region_cells $region [expr {[dict get $region_cells $region] + [um [$master getWidth]] * [um [$master getHeight]]}]
+            dict incr region_count $region
+            set inside 1
+        }
+    }
+    if {!$inside} { incr elsewhere }
+}
+dict for {region box} $regions {
+    lassign $box rx1 ry1 rx2 ry2
+    set limit [dict get $region_limits $region]
+    if {$rx2 <= $rx1 || $ry2 <= $ry1} {
+        fail [format "the %s (x %.2f to %.2f, y %.2f to %.2f) has no area" $region $rx1 $rx2 $ry1 $ry2]
+        continue
+    }
+    set free [expr {($rx2 - $rx1) * ($ry2 - $ry1) - [union_area $taken $box]}]
+    set utilization [expr {100.0 * [dict get $region_cells $region] / $free}]
+    puts [format "%s utilization %.1f%% (%d cells, %.0f um2, in %.0f um2 free of x %.2f to %.2f, y %.2f to %.2f), limit %.0f%%" \
+        $region $utilization [dict get $region_count $region] [dict get $region_cells $region] $free $rx1 $rx2 $ry1 $ry2 $limit]
+    if {$utilization > $limit} {
+        fail [format "%s utilization %.1f%% is over %.0f%%" $region $utilization $limit]
+    }
+}
+puts "$left_out fill, tap and decap cells left out of the utilization, $elsewhere cells outside the column and the band"
+
 # west edge, north to south in the neighbor's order, bus bits from the highest index at the north end
-set die [box_list [$block getDieArea]]
 set order {fe_rx_i fe_rx_q fe_host_i fe_host_q fe_valid clk_core rst_n rpt_data rpt_valid rpt_clk}
 set west {}
 foreach bterm [$block getBTerms] {

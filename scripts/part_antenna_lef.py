@@ -8,6 +8,11 @@ kit's cell LEF and gives each INPUT pin the gate area of the cells it feeds insi
 (ANTENNADIFFAREA). The top's flow reads the copy in place of the abstract; sign-off reads the real
 layout.
 
+The abstract also blocks TopMetal1 over the whole block, although the block routes its signals on
+Metal5 and below and has only its supply straps, which are its pins, on TopMetal1. The copy drops
+that blockage, so that the top can route over the block on TopMetal1 between the straps, and fails
+where a signal of the block's DEF is routed on TopMetal1.
+
 Usage: scripts/part_antenna_lef.py BLOCK.lef BLOCK.def KIT_CELLS.lef OUT.lef
 """
 
@@ -79,6 +84,8 @@ def block_pins(block_def, areas):
             pins[port.replace("\\", "")] = (gate, diff)
     if not pins:
         raise Failure(f"{block_def}: no net reaches a port")
+    if "TopMetal1" in section.group(1):
+        raise Failure(f"{block_def}: a signal net is routed on TopMetal1")
     return pins
 
 
@@ -87,8 +94,17 @@ def annotate(block_lef, pins):
     out = []
     pin = direction = None
     annotated = 0
+    in_obs = dropping = False
     for line in lines:
         words = line.split()
+        if words[:1] == ["OBS"]:
+            in_obs = True
+        elif in_obs and words[:1] == ["END"]:
+            in_obs = dropping = False
+        elif in_obs and words[:1] == ["LAYER"]:
+            dropping = words[1] == "TopMetal1"
+        if dropping:
+            continue
         if words[:1] == ["PIN"]:
             pin, direction = words[1], None
         elif words[:1] == ["DIRECTION"]:

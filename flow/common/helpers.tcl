@@ -95,3 +95,54 @@ proc ::place_edge_pins {side layer from to ports} {
         set position [expr {$position + $step}]
     }
 }
+
+# ports at a whole number of routing tracks apart, at least two, from a track at or after from (um);
+# fails when they run past to
+proc ::place_edge_pins_on_tracks {side layer from to ports {pitch 0.48}} {
+    set count [llength $ports]
+    set tracks [expr {max(2, int(($to - $from) / ($count - 1) / $pitch))}]
+    set step [expr {$tracks * $pitch}]
+    set first [expr {ceil($from / $pitch) * $pitch}]
+    set last [expr {$first + $step * ($count - 1)}]
+    if {$last > $to} {
+        utl::error FLW 906 "$count pins at $tracks tracks need [format %.2f [expr {$last - $first}]] um on the $side edge, [format %.2f [expr {$to - $from}]] um are free"
+    }
+    ::place_edge_pins $side $layer $first $last $ports
+}
+
+# Repair buffers on a long wire that crosses a hardened partition are put on the partition, where the
+# legalizer finds no row. Each is moved to the nearer of the column beside the partitions at the same
+# height and the band below them at the same x, which is where the wire runs.
+proc ::move_off_partitions {} {
+    set block [ord::get_db_block]
+    set halo [::dbu 10.0]
+    set boxes {}
+    foreach inst [::instances_of corr_part *] {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    if {![llength $boxes]} return
+    set column_east [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+    set band_top [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        set master [$inst getMaster]
+        set center_x [expr {$x + [$master getWidth] / 2}]
+        set center_y [expr {$y + [$master getHeight] / 2}]
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {$center_x < $x1 || $center_x > $x2 || $center_y < $y1 || $center_y > $y2} continue
+            if {$center_y - $band_top < $center_x - $column_east} {
+                $inst setLocation $x [expr {$band_top - [$master getHeight]}]
+            } else {
+                $inst setLocation [expr {$column_east - [$master getWidth]}] $y
+            }
+            incr moved
+            break
+        }
+    }
+    if {$moved} { utl::info FLW 982 "$moved cells moved off the partitions" }
+}

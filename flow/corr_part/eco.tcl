@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(COMMON_DIR)/helpers.tcl
 
 # routed partition and its extracted parasitics
 set source $::env(ECO_SOURCE)
@@ -24,10 +25,44 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # repairs on the routed placement; only new and resized cells move
 remove_fillers
 global_route -start_incremental
-# Sign-off extracts maximum RC at 1.12 times the nominal capacitance that the flow reads, so slew
-# gets a 20% margin: at 10% the code SRAM's A_ADDR[1] was left 0.023 ns over its limit at sign-off.
-repair_design -slew_margin 20 -cap_margin 10
+
+# Sign-off extracts maximum RC at 1.12 times the nominal capacitance that the flow reads, and the
+# SRAM input diodes below add their load after the repair, so slew gets a 25% margin: at 10% the code
+# SRAM's A_ADDR[1] was left 0.023 ns over its limit at sign-off, and at 20% with the diodes its
+# A_DIN[7] 0.3 ps.
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# A diode beside every driven SRAM input, just outside the SRAM's halo on the channel side. The
+# kit's deck counts the driver's diffusion only where a lower metal joins it, and the stricter deck
+# of the closing notes marked the gate behind ACC_B0Q's A_ADDR pins at a cumulative ratio of 234 at
+# Metal4 in run part-08, which the router's own check passed. A second design repair after them
+# buffered SRAM address nets badly (up to 1.39 ns of slew at sign-off), so there is none.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+        set tied 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+        }
+        if {$tied} continue
+        lassign [$iterm getAvgXY] found x y
+        set box [$sram getBBox]
+        set offset [::dbu 21.0]
+        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
+        set inst [odb::dbInst_create $block $diode "antenna_sram_[incr diodes]"]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+    }
+}
+utl::info FLW 962 "ECO: $diodes diodes beside SRAM inputs"
+
+
 
 set changed {}
 foreach inst [$block getInsts] {

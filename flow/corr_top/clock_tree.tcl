@@ -72,12 +72,23 @@ proc ::drive_group {master driver_net group} {
 }
 
 # with a span (um), the first level's groups are kept within it, so that no register hangs on a long leaf wire
+# a sink farther from its driver than the repeater pitch gets repeaters on the way, so that a far tap
+# of a trunk level does not land late on an unbuffered wire
 proc ::build_levels {net items masters {size 8} {span 0}} {
     set span [::dbu $span]
     foreach master $masters {
+        if {[llength $items] == 1 && $span == 0} break
         set next {}
         foreach group [::split_groups $items $size $span] {
-            lappend next [::drive_group $master $net $group]
+            set driver [::drive_group $master $net $group]
+            lassign $driver driver_x driver_y
+            foreach item $group {
+                lassign $item x y iterm
+                set length [::microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+                set repeaters [expr {int($length / $::repeater_pitch)}]
+                if {$repeaters > 0} { ::insert_chain $iterm $::repeater_master $repeaters $driver_x $driver_y }
+            }
+            lappend next $driver
         }
         set items $next
         set span 0
@@ -85,14 +96,22 @@ proc ::build_levels {net items masters {size 8} {span 0}} {
     return $items
 }
 
-# count cells of master ahead of an input pin, spread evenly on the line from x y to the pin
+# count cells of master ahead of an input pin, spread evenly on the path from x y to the pin that runs
+# north or south first, along the column, and then east or west, so that none lands on a partition
 proc ::insert_chain {iterm master count x y} {
     lassign [$iterm getAvgXY] found to_x to_y
     if {!$found} { lassign [[$iterm getInst] getLocation] to_x to_y }
+    set rise [expr {abs($to_y - $y)}]
+    set length [expr {$rise + abs($to_x - $x)}]
     for {set stage $count} {$stage > 0} {incr stage -1} {
-        set share [expr {double($stage) / ($count + 1)}]
-        set at_x [expr {round($x + ($to_x - $x) * $share)}]
-        set at_y [expr {round($y + ($to_y - $y) * $share)}]
+        set along [expr {$length * double($stage) / ($count + 1)}]
+        if {$along <= $rise} {
+            set at_x $x
+            set at_y [expr {round($y + ($to_y > $y ? $along : -$along))}]
+        } else {
+            set at_x [expr {round($x + ($to_x > $x ? 1 : -1) * ($along - $rise))}]
+            set at_y $to_y
+        }
         set iterm [lindex [::drive_group $master [$iterm getNet] [list [list $at_x $at_y $iterm]]] 2]
     }
     return $iterm
@@ -156,10 +175,21 @@ set ::leaf_masters {sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_16}
 set ::leaf_span 120.0
 set ::trunk_masters {sg13g2_buf_16 sg13g2_buf_16}
 set ::pad_master sg13g2_buf_2
-set repeater_master sg13g2_buf_16
+set ::repeater_master sg13g2_buf_16
+set repeater_master $::repeater_master
 set bulk_master sg13g2_dlygate4sd3_1
 set ::trim_master sg13g2_buf_2
-set repeater_pitch 500.0
+set ::repeater_pitch 500.0
+set repeater_pitch $::repeater_pitch
+
+# The tree is balanced on placement estimates, and routing then adds about 0.15 ns at the slow corner
+# (run top-05: partition pins 1.86 ns estimated and 1.99 to 2.04 ns routed, clk_div2 registers 0.19 ns
+# late), so every target below is the plan's arrival less that share.
+set route_share 0.15
+
+# The divider flops are clocked at about 0.7 ns rather than the plan's 1.0 ns, because clk_div4 must
+# then cross the column to the peak band and still land at 3.2 ns.
+set generation_target 0.7
 set ::branches {}
 
 set core_net [[$block findBTerm clk_core] getNet]
@@ -211,7 +241,7 @@ foreach item $generation {
         ::trim_stage $iterm
     }
 }
-dict set ::branches generation [list head $head target 1.0 from [list $root_x $root_y] \
+dict set ::branches generation [list head $head target [expr {$generation_target - $route_share}] from [list $root_x $root_y] \
     taps [dict create $tap $dividers]]
 
 # partitions: a buffer beside each clock pin, one between each pair, and a head between the pairs
@@ -223,11 +253,11 @@ foreach sink $partition_pins {
     dict set tap_sinks [lindex $buffer 2] [list [lindex $sink 2]]
 }
 set head [lindex [::build_levels $core_net $taps $::trunk_masters 2] 0]
-dict set ::branches partition [list head $head target 1.9 from [list $root_x $root_y] taps $tap_sinks]
+dict set ::branches partition [list head $head target [expr {1.9 - $route_share}] from [list $root_x $root_y] taps $tap_sinks]
 
 # the top's clk_core registers; the partition pins and clock generation have left the net by now
 lassign [::build_domain $core_net] head tap_sinks
-dict set ::branches core [list head $head target 3.2 from [list $root_x $root_y] taps $tap_sinks]
+dict set ::branches core [list head $head target [expr {3.2 - $route_share}] from [list $root_x $root_y] taps $tap_sinks]
 
 # root buffer beside the clk_core pin
 set root [::drive_group sg13g2_buf_16 $core_net [lmap branch {generation partition core} { dict get $::branches $branch head }]]
@@ -241,13 +271,13 @@ foreach {branch pattern} {div2 u_clkgen?u_mux_div2?u_cell div4 u_clkgen?u_mux_di
     if {$mux eq ""} { utl::error FLW 971 "clock mux $pattern is missing" }
     set mux_net [[$mux findITerm X] getNet]
     lassign [::build_domain $mux_net [list $forward]] head tap_sinks
-    dict set ::branches $branch [list head $head target 3.2 from [$mux getLocation] taps $tap_sinks]
+    dict set ::branches $branch [list head $head target [expr {3.2 - $route_share}] from [$mux getLocation] taps $tap_sinks]
 }
 if {[$forward getNet] ne $mux_net} { utl::error FLW 977 "rpt_clk buffer is not on clk_div4" }
 lassign [$forward getAvgXY] found x y
 set head [::drive_group sg13g2_buf_16 $mux_net [list [list $x $y $forward]]]
 set output [[$forward getInst] findITerm X]
-dict set ::branches forward [list head $head target 3.2 from [$mux getLocation] \
+dict set ::branches forward [list head $head target [expr {3.2 - $route_share}] from [$mux getLocation] \
     taps [dict create [lindex $head 2] [list $output]]]
 
 # pclk from its own port, at the same 3.2 ns, because in shift mode the tester drives pclk and clk_core
@@ -257,19 +287,21 @@ lassign [::build_domain $pclk_net] head tap_sinks
 set pin_box [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
 set pclk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pclk_y [expr {[[$block getCoreArea] yMax] - [::dbu 10.0]}]
-dict set ::branches pclk [list head $head target 3.2 from [list $pclk_x $pclk_y] taps $tap_sinks]
+dict set ::branches pclk [list head $head target [expr {3.2 - $route_share}] from [list $pclk_x $pclk_y] taps $tap_sinks]
 set root [::drive_group sg13g2_buf_16 $pclk_net [list $head]]
 [[lindex $root 2] getInst] setLocation $pclk_x $pclk_y
 set built $::clock_tree_index
 
 # Taps whose sinks come early get buffer stages ahead of their input, in three rounds, so that every
-# tap of a branch lands on its target, or on the latest tap where that is later.
+# tap of a branch lands on its target, or on the latest tap where that is at most 0.08 ns later. A later
+# tap is left alone rather than the whole branch being delayed to it, which would move every register
+# of the domain out of the latency plan's band.
 set ::trim_delay 0.12
 proc ::trim_branch {branch} {
     set target [dict get $::branches $branch target]
     for {set round 0} {$round < 3} {incr round} {
         set arrivals [::branch_arrivals $branch]
-        set goal [tcl::mathfunc::max $target {*}[dict values $arrivals]]
+        set goal [expr {min([tcl::mathfunc::max $target {*}[dict values $arrivals]], $target + 0.08)}]
         if {$round == 0} { set fixed_goal $goal }
         utl::info FLW 974 [format "clock tree: %s round %d, taps %.3f to %.3f ns, aiming at %.3f ns" $branch $round \
             [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $fixed_goal]
@@ -317,12 +349,39 @@ foreach branch {generation partition core div2 div4 forward pclk} {
     if {$branch eq "generation"} { ::trim_branch generation }
 }
 
+::move_off_partitions
 detailed_placement
 foreach branch {partition core div2 div4 forward pclk} {
     ::trim_branch $branch
 }
 
+# The partition pins are matched within a buffer stage by the trim. The buffer beside each early pin
+# is then made smaller, one size at a time while that brings it closer to the latest pin.
+proc ::fine_trim {branch} {
+    set arrivals [::branch_arrivals $branch]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    dict for {tap arrival} $arrivals {
+        set inst [$tap getInst]
+        set best [[$inst getMaster] getName]
+        set best_gap [expr {$latest - $arrival}]
+        foreach master {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+            if {$best_gap < 0.01} break
+            replace_cell [$inst getName] $master
+            set gap [expr {$latest - [dict get [::branch_arrivals $branch] $tap]}]
+            if {abs($gap) >= $best_gap} break
+            set best $master
+            set best_gap [expr {abs($gap)}]
+        }
+        replace_cell [$inst getName] $best
+    }
+}
+
+::move_off_partitions
+detailed_placement
+::fine_trim partition
+
 # final figures, slow corner without derate
+::move_off_partitions
 detailed_placement
 estimate_parasitics -placement
 foreach branch {generation partition core div2 div4 forward pclk} {

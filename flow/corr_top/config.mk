@@ -19,7 +19,9 @@ export LEVEL_SDC = $(SDC_FILE)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
             $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
-export ADDITIONAL_LEFS = $(PART_RESULTS)/corr_part.lef
+# the partition's abstract with the gate area behind each input and the diffusion area on each output,
+# so that the top's antenna repair sees the gates across the partition edge
+export ADDITIONAL_LEFS = $(PART_LEF)
 export ADDITIONAL_LIBS = $(PART_VIEW) $(SRAM_LIBS)
 export ADDITIONAL_GDS = $(PART_RESULTS)/6_final.gds
 export CORNERS = slow fast
@@ -33,10 +35,13 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 
-# floorplan: 960 rows hold four partitions and three channels of 20.16 um, and the west column
-# of 230.40 um takes the top's cells at about 52%
-export DIE_AREA = 0 0 1650.72 3651.48
-export CORE_AREA = 10.08 11.34 1640.64 3640.14
+# floorplan: 1,034 rows hold four partitions, three channels of 20.16 um and the peak band of 269.72 um
+# with a 10 um halo above it, and the west column is 142.16 um wide beside the partitions' halo
+# (2.50:1, 6.18 mm2)
+export DIE_AREA = 0 0 1572.48 3931.20
+export CORE_AREA = 10.08 11.34 1562.40 3919.86
+export PARTITION_CHANNEL = 20.16
+export FORMATTER_WIDTH = 60.0
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/parasitics.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
@@ -49,9 +54,12 @@ export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/halos.tcl
 export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
-# placement
+# placement: after global placement each unit moves into its part of the band or the column
+export PLACE_UNITS_TCL = $(LEVEL_DIR)/place_units.tcl
+export BAND_DENSITY = 0.45
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/pre_detail_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/post_global_place.tcl
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.45
 export TNS_END_PERCENT = 100
 
 # clock tree: built by the project's own script to the latency plan, so the tree builder is pointed at
@@ -63,5 +71,5 @@ export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # route and finish
-export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

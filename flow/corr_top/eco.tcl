@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(COMMON_DIR)/helpers.tcl
 
 # routed partition and its extracted parasitics
 set source $::env(ECO_SOURCE)
@@ -95,6 +96,7 @@ foreach inst [$block getInsts] {
     }
     lappend changed $inst
 }
+::move_off_partitions
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }

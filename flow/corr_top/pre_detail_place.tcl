@@ -1,0 +1,3 @@
+source $::env(COMMON_DIR)/helpers.tcl
+
+::move_off_partitions

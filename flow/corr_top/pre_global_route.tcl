@@ -1,0 +1,10 @@
+source $::env(LEVEL_DIR)/antennas.tcl
+
+# The column carries the partitions' buses beside its own logic and runs short of vertical tracks
+# with the partition's layer adjustments (run top-07: about 10,000 units of overflow with Metal2 at
+# 0.65, 4,900 at 0.25, 3,000 with TopMetal1 open over the partitions and 112 with Metal2 at 0.15 and
+# Metal4 and TopMetal1 at 0.05, in the middle of the column). The layers keep less in reserve here.
+set_global_routing_layer_adjustment Metal2 0.10
+set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment TopMetal1 0.05
