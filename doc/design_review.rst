@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete
-cases through it. A second review of the plan added cases S1 to S4. Each fault below was fixed in
-the plan or the specification. The last column names the test or run that covers it and its state
-at the commit of this file.
+The plan was reviewed before design work against the requirements alone, by working concrete cases
+through it. A second review of the plan added cases S1 to S4. The revised top floorplan, with the
+peak unit moved into a band south of the partitions, was reviewed the same way and added cases R10
+to R13. Each fault below was fixed in the plan or the specification. The last column names the test
+or run that covers it and its state at the commit of this file.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +113,39 @@ at the commit of this file.
        reset
      - stated in the specification and the interface; no test can show the disturbance in RTL
        simulation
+   * - R10
+     - each lane hands the formatter a 187-bit report, so with all four lanes east of a formatter
+       at the band's west end the cut beside it carries about 890 nets against about 836
+       global-routing tracks in a 260 um band on Metal3 and Metal5
+     - high
+     - formatter in the middle of the band with lanes 0 and 1 west of it, so the worst cut
+       carries about 480 nets, and only the 33 report outputs run west to the ``rpt_`` pins with
+       about 19.8 ns of the clk_div4 period
+     - global route of the new top with no overflow and its congestion map committed (run
+       top-07), output timing of ``rpt_data`` and ``rpt_valid`` at both corners; open
+   * - R11
+     - beside ``u_part2`` about 209 nets run through a 110 um column against about 263 tracks on
+       Metal2, Metal4 and TopMetal1 after the power straps, which leaves about 50 tracks for the
+       canceller and the 153 settings and status wires between hub and canceller
+     - high
+     - column aimed at about 43% with the canceller beside ``u_part0`` and ``u_part1``, and a trial
+       global route before the outline is fixed. Where it is short, the read-back buses are merged
+       beside the partitions or the column is widened within the die area
+     - trial global route of the new outline (run top-07 trial), with the overflow and the
+       column's congestion recorded in ``runs/``; open
+   * - R12
+     - the band was sized for a peak unit of half the top's cell area, but with about 1,700 of
+       the 2,540 top flops it is nearer 60% (253,000 to 275,000 um2), which at equal utilization
+       needs a band of 310 to 354 um and gives 2.59 to 2.62 to 1
+     - medium
+     - band of 292.4 um aimed at about 62% and column of 110.0 um at about 43%, giving 2.567 to 1
+       and 6,090,240 um2 against the goal of 6,200,000 um2
+     - layout-target script on the routed top (ratio, die area, utilization of column and band);
+       open
+   * - R13
+     - 87 APB ports spread over 80 um of the north edge and snapped to 0.48 um Metal4 tracks put
+       six pairs 0.48 um apart, where their 0.6 um pins overlap
+     - medium
+     - APB pins a whole number of Metal4 tracks apart, at least two (0.96 um), so 87 pins take
+       82.56 um, and the pin script stops when the edge is too short
+     - floorplan check of pin spacing on every edge, seen to fail on a crowded edge; open

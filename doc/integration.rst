@@ -2,98 +2,400 @@ Integration notes
 =================
 
 Cartagena-CORR is delivered as one hard block, ``corr_top``, which contains four instances of the
-hardened partition ``corr_part``. Chip integration places ``corr_top`` beside the front-end and
-recorder neighbor, feeds it from the chip clock pad and the APB controller, and connects its
-TopMetal2 supply straps to the chip grid.
+hardened partition ``corr_part``. The block is placed with its long west edge against the
+front-end and recorder neighbor. It takes ``clk_core`` from the chip clock pad, ``pclk`` and the
+APB signals from the APB controller, and its supply from chip TopMetal2.
 
 Views
 -----
 
-``make handoff`` builds every view from the repository into ``build/handoff/``.
+``make handoff`` writes every view into ``build/handoff/`` from the final databases of both
+levels (the partition's ECO variant named by ``PART_VARIANT`` and the top's ECO variant of
+``FLOW_VARIANT``), and then reads the top's views back in a fresh timer.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``corr_top``
-     - ``corr_part``
-   * - layout
-     - ``corr_top.gds``
-     - ``corr_part.gds``
-   * - abstract
-     - ``corr_top.lef``
-     - ``corr_part.lef``
-   * - timing
-     - ``corr_top_{slow,typ,fast}.lib``
-     - ``corr_part_{slow,typ,fast}.lib``
-   * - netlist
-     - ``corr_top.v``
-     - ``corr_part.v``
-   * - parasitics (the flow's extraction, nominal RC)
-     - ``corr_top.spef``
-     - ``corr_part.spef``
-   * - constraints
-     - ``corr_top.func.sdc``, ``corr_top.shift.sdc``
-     - ``corr_part.func.sdc``, ``corr_part.shift.sdc``
-   * - crossing report, flat timing of the whole hierarchy
-     - ``crossings_{slow,fast}.txt`` and ``.tsv``
-     -
+   * - file
+     - content
+     - how it is made
+   * - ``corr_top.gds``, ``corr_part.gds``
+     - layout
+     - the flow's final GDS of each level
+   * - ``corr_top.lef``
+     - abstract of the block
+     - ``make abstract-corr_top``, from the top's final database
+   * - ``corr_part.lef``
+     - abstract of the partition, with ``ANTENNAGATEAREA`` on each input pin and
+       ``ANTENNADIFFAREA`` on each output pin
+     - ``make part-antenna-lef`` (``scripts/part_antenna_lef.py``), the abstract that the top's
+       router reads
+   * - ``corr_top_{slow,typ,fast}.lib``, ``corr_part_{slow,typ,fast}.lib``
+     - timing model of each corner
+     - ``make abstract-corr_top`` and ``make abstract-corr_part``, one corner per session
+   * - ``corr_top.v``, ``corr_part.v``
+     - netlist with every cell that has a signal pin, antenna diodes included
+     - ``scripts/handoff_extract.tcl``, from the final database
+   * - ``corr_top_slow.spef``, ``corr_part_slow.spef``
+     - parasitics at maximum RC, for the slow corner
+     - ``scripts/handoff_extract.tcl``, extracted with the platform's rules, capacitance times 1.12
+   * - ``corr_top_typ.spef``, ``corr_part_typ.spef``
+     - parasitics at nominal RC, for the typical corner
+     - the same extraction, unscaled
+   * - ``corr_top_fast.spef``, ``corr_part_fast.spef``
+     - parasitics at minimum RC, for the fast corner
+     - the same extraction, capacitance times 0.88
+   * - ``corr_top.{func,shift}.sdc``, ``corr_part.{func,shift}.sdc``
+     - constraints of each mode with every figure resolved
+     - ``scripts/handoff_sdc.tcl``, from the committed constraints on the routed layout at the
+       slow corner
+   * - ``crossings_{slow,fast}.txt`` and ``.tsv``
+     - every synchronous crossing with its skew and its setup and hold slack, from flat timing of
+       the whole hierarchy
+     - ``make signoff-scripts`` (``scripts/crossing_report.tcl``)
 
-The timing views are written one corner per session, because with several corners loaded the
-fast view takes the slow corner's clock-to-output and hides hold misses at the level above.
+The platform's extraction rules are nominal only, so the maximum and minimum RC corners scale
+every capacitance by 1.12 and 0.88, as the sign-off command does. The netlist is written from the
+same database as the parasitics. The flow's own netlist leaves out the antenna diodes, whose
+instances the parasitics name, so it is not handed off. Fill, decap and tap cells have no signal
+pin and are left out of both netlists.
+
+The committed constraints use the sign-off command's helper and switch on the sign-off mode and on
+the state of the clock tree, so a timer outside this repository cannot read them.
+``scripts/handoff_sdc.tcl`` reads each level's final database with its slow-corner parasitics,
+sources the committed constraints as the sign-off command does (mode set, clock tree built), and
+writes every constraint that they issue with its figures and objects resolved. Each paragraph keeps
+the comment of the committed file, so every exception carries its written reason, and the script
+fails on an exception without one. ``write_sdc`` gives the same constraints and the same flat names
+on these databases, but without any comment and with one command for each port bit.
+
+The read-back (``scripts/handoff_readback.tcl``) runs in a fresh ``sta`` session for each mode at
+the slow and fast corners. It reads only the kit's cell Liberty and the hand-off's
+``corr_top.v``, ``corr_part_CORNER.lib``, ``corr_top_CORNER.spef`` and ``corr_top.MODE.sdc``, with
+the partition as a black box timed by its Liberty, as the top's sign-off times it. Its setup and
+hold slack must each be within 2% of the clk_core period (0.174 ns) of the sign-off command's
+figures of the same mode and corner in ``build/signoff/corr_top/report.json``. It fails when a view
+is missing or a reader refuses it or warns, when a loaded net has no parasitics, and when an
+endpoint other than the forwarded clock's port is unconstrained. ``make handoff`` also fails when
+that report was made on another top database or partition Liberty.
+
+.. list-table:: Read-back of the layouts of runs top-05 and part-07
+   :header-rows: 1
+
+   * - mode, corner
+     - setup slack, read-back (sign-off)
+     - hold slack, read-back (sign-off)
+   * - func, slow
+     - 0.760 ns (0.760 ns)
+     - 0.235 ns (0.235 ns)
+   * - func, fast
+     - 2.727 ns (2.716 ns)
+     - 0.072 ns (0.072 ns)
+   * - shift, slow
+     - 14.537 ns (14.537 ns)
+     - 0.212 ns (0.212 ns)
+   * - shift, fast
+     - 17.019 ns (17.019 ns)
+     - 0.037 ns (0.053 ns)
+
+Hand-off constraints
+--------------------
+
+The port budgets of the hand-off constraints are those of the committed constraints. The
+functional budgets are the specification's, and in shift mode every port has 10 ns on each side,
+a quarter of the 40 ns test clock. The budgets of ``clk_core`` and ``pclk`` count from the mean
+arrival of that clock at the registers of the level, which depends on the built tree. The
+committed constraints name the register nearest the mean, and the hand-off constraints name the
+same register as ``-reference_pin``. A timer then takes that register's own clock arrival at
+every corner, so the budgets follow the tree at the fast corner as well. The report bus is timed
+against ``rpt_clk``, the generated clock on its port, and needs no latency term.
+
+.. list-table:: Latency terms on the layouts of runs top-05 and part-07, slow corner
+   :header-rows: 1
+
+   * - level, mode
+     - clock
+     - mean arrival
+     - reference register (its arrival)
+   * - ``corr_top``, func
+     - ``clk_core``
+     - 3.317 ns
+     - ``u_input.sample_count[13]`` (3.308 ns)
+   * - ``corr_top``, func and shift
+     - ``pclk``
+     - 3.338 ns
+     - ``u_apb.request`` (3.339 ns)
+   * - ``corr_top``, shift
+     - ``clk_core``
+     - 3.303 ns
+     - ``u_peak.u_lane2.square2[19]`` (3.302 ns)
+   * - ``corr_part``, func and shift
+     - ``clk_core``
+     - 1.354 ns
+     - ``u_buf1.hold_i[56]`` (1.354 ns)
+
+The partition keeps 4.3 ns of every boundary path for the top, about half of the clk_core period,
+because the top owns the launch or capture register and the route down the west column. The
+residual inputs are timed against a virtual ``clk_div2`` and the dump outputs against a virtual
+``clk_div4``, and both virtual clocks take the partition's mean ``clk_core`` arrival as their
+latency, because the top clocks its divided-domain registers at the same time as the partition's
+own registers. That latency is a fixed figure in the hand-off constraints, 1.354 ns on part-07,
+and holds at the slow corner only. The mean at the fast corner is 0.595 ns, and a timer that
+checks the partition alone at the fast corner must set that figure instead. The read-back of the
+top is not affected, because the top times the partition by its Liberty.
+
+The reference registers are chosen at the slow corner. At the fast corner the ``clk_core``
+registers of top-05 arrive 11 ps (func) and 16 ps (shift) ahead of that corner's mean, and the
+``pclk`` register within 1 ps, so the read-back's fast-corner figures differ from the sign-off
+command's by up to 0.016 ns.
 
 Pins and edges
 --------------
 
-The long west edge faces the front-end and recorder neighbor and carries every wide interface in
-that neighbor's order, north to south: ``fe_rx_i``, ``fe_rx_q``, ``fe_host_i``, ``fe_host_q``,
-``fe_valid``, ``clk_core``, ``rst_n``, ``rpt_data``, ``rpt_valid``, ``rpt_clk``. APB with ``pclk``
-and ``presetn`` is on the north edge, and the scan ports and ``test_mode`` on the south edge. Bus
-bits run from the highest index at the north end. Signal pins are on Metal2 and Metal3.
+.. list-table::
+   :header-rows: 1
 
-The top routes signals on Metal1 to TopMetal1. TopMetal2 carries the supply straps ``VDD`` and
-``VSS`` across the whole die and is the block's supply connection. Chip-level TopMetal2 that runs
-beside a strap for more than 50 um must keep 5 um from it where either line is wider than 5 um.
+   * - edge
+     - layer
+     - ports in order
+   * - west, north to south
+     - Metal3
+     - ``fe_rx_i``, ``fe_rx_q``, ``fe_host_i``, ``fe_host_q``, ``fe_valid``, ``clk_core``,
+       ``rst_n``, ``rpt_data``, ``rpt_valid``, ``rpt_clk``
+   * - north, west to east
+     - Metal4
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+   * - south, west to east
+     - Metal4
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
-Clocks and resets
------------------
+The west edge carries every wide interface in the neighbor's pin order. Bus bits run from the
+highest index first. Every signal pin is a 0.6 um square on the die edge, and the APB and scan pins
+are a whole number of Metal4 tracks apart, at least 0.96 um. The exact positions are in the block's
+abstract. Inside the block every pin of ``corr_part`` is on its west edge, on Metal3, within the
+span of its logic channel.
 
-``clk_core`` comes from the chip clock pad at 115.2 MHz. The block divides it by 2 and by 4 itself,
-and forwards the divided-by-4 clock on ``rpt_clk`` with the report bus. The recorder captures
-``rpt_data`` and ``rpt_valid`` on the rising edge of ``rpt_clk``. ``pclk`` is asynchronous to
-``clk_core`` and runs at 25 MHz.
+Clocks
+------
 
-``rst_n`` and ``presetn`` are asynchronous, active low, and must each stay low for at least 160 ns
-with ``clk_core`` and ``pclk`` running. The code SRAMs must be reloaded after an ``rst_n`` that
-meets a code access or a running dwell (see the specification's Resets).
+.. list-table::
+   :header-rows: 1
 
-Timing budgets at the ports
----------------------------
+   * - clock
+     - frequency
+     - source
+     - ports timed against it
+   * - ``clk_core``
+     - 115.2 MHz
+     - chip clock pad
+     - ``fe_*``, scan ports in functional mode
+   * - ``clk_div2``
+     - 57.6 MHz
+     - divided from ``clk_core`` inside the block
+     -
+   * - ``clk_div4``
+     - 28.8 MHz
+     - divided from ``clk_core`` inside the block
+     -
+   * - ``rpt_clk``
+     - 28.8 MHz
+     - ``clk_div4`` forwarded on port ``rpt_clk``
+     - ``rpt_data``, ``rpt_valid``
+   * - ``pclk``
+     - 25 MHz
+     - APB controller, asynchronous to ``clk_core``
+     - ``apb_*``
+   * - test clock
+     - 25 MHz
+     - tester, on ``clk_core`` and ``pclk``
+     - every port in shift mode
+
+The divided clocks have their rising edges aligned to ``clk_core``. The recorder captures
+``rpt_data`` and ``rpt_valid`` on the rising edge of ``rpt_clk``, and the report bus is timed
+against ``rpt_clk`` at the pin. In shift mode the tester drives ``clk_core`` and ``pclk`` from one edge, the dividers are bypassed, and
+``rpt_clk`` carries the test clock out.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domains
+     - minimum length
+   * - ``rst_n``
+     - clk_core, clk_div2, clk_div4
+     - 160 ns, with ``clk_core`` and ``pclk`` running
+   * - ``presetn``
+     - pclk
+     - 160 ns, with ``clk_core`` and ``pclk`` running
+
+Both resets are active low and asserted asynchronously. Each domain releases through its own
+synchronizer, so in functional mode the release needs no timing from outside. While the core domains are in reset,
+``fe_valid`` is ignored (and for 16 clk_core cycles after the release), ``rpt_valid`` is low,
+``rpt_clk`` stops low after a full high phase, and every APB transfer ends with ``apb_pslverr``
+and no effect. The code SRAMs must be reloaded after an ``rst_n`` that meets a code access or a
+running dwell (see the specification's Resets). In test mode the synchronizers are bypassed.
+
+Port budgets
+------------
+
+These are the specification's port budgets, the share of each path outside the block.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
+     - mode
      - budget outside the block
    * - ``fe_*``
      - clk_core
+     - functional
      - input delay 3.9 ns from the mean clock arrival at the block's registers
    * - ``rpt_data``, ``rpt_valid``
      - rpt_clk
+     - functional
      - output delay 13.9 ns against ``rpt_clk`` at the pin
    * - ``apb_*``
      - pclk
+     - functional
      - input and output delay 22 ns
+   * - ``scan_in``, ``scan_out``
+     - clk_core
+     - functional
+     - input and output delay 3.9 ns
+   * - every port but the clocks, ``scan_en`` and ``test_mode``
+     - test clock
+     - shift
+     - 10 ns on each side, a quarter of the 40 ns period
    * - every port
      -
+     - both
      - driven by ``sg13g2_buf_4``, loaded by 10 fF
 
-Test
+``rst_n`` and ``presetn`` are asynchronous inputs in functional mode. ``scan_en`` and ``test_mode``
+are static and held low in functional mode.
+
+Power
+-----
+
+The supply pins are the ``VDD`` and ``VSS`` straps on TopMetal2, which run east to west across the
+core. They are 4 um wide at a pitch of 50.4 um, with 21.2 um between a ``VDD`` and a ``VSS``
+strap. The block uses TopMetal2 for nothing else and routes its signals up to TopMetal1.
+
+The straps are under the 5 um width above which the kit's TM2.bR rule applies. A chip TopMetal2
+line wider than 5 um that runs beside one of the block's straps for more than 50 um must keep 5 um
+from it.
+
+The specification's static IR-drop limit of 3% per rail is shared between the block's levels,
+because their drops add. The partitions and the top each have 1.5%, measured from their own supply
+pins with an ideal supply. The partition measures 0.028% and the top TBD-TOP. The drop of the
+chip grid up to the block's TopMetal2 pins is outside these figures.
+
+Antenna areas at the ports
+--------------------------
+
+The partition's abstract as the top reads it (``corr_part_antenna.lef``, ``make
+part-antenna-lef``) carries ``ANTENNAGATEAREA`` on each input pin, the gate area of the cells
+behind the pin, and ``ANTENNADIFFAREA`` on each output pin, the diffusion area of its driver.
+``scripts/part_antenna_lef.py`` writes it from the partition's final DEF and the kit's cell LEF.
+
+The top's abstract as the flow writes it (``corr_top.lef``) carries no antenna values, so a chip
+router that reads it cannot count the gates behind the block's inputs. The same script, run on
+the top's abstract and final DEF, gives them. On the routed top of run top-05 they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - gate area (um2)
+     - diffusion area (um2)
+   * - ``fe_*``, ``apb_psel``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - 0.1092
+     -
+   * - ``apb_penable``, ``presetn``, ``scan_en``
+     - 0.1807
+     -
+   * - ``rst_n``
+     - 0.7254
+     -
+   * - ``scan_in``
+     - 0.1092 to 0.7254
+     -
+   * - ``test_mode``
+     - 1.04
+     -
+   * - ``clk_core``, ``pclk``
+     - 1.4508
+     -
+   * - ``rpt_data``, ``rpt_valid``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     -
+     - 0.7086
+   * - ``rpt_clk``
+     -
+     - 1.4136
+   * - ``scan_out``
+     -
+     - 0.7068 to 2.8272
+
+The figures of the present outline are TBD-TOP.
+
+Scan
 ----
 
-The functional mode holds ``test_mode`` and ``scan_en`` low. In the shift mode ``test_mode`` and
-``scan_en`` are high, the divided clocks are replaced by ``clk_core``, the reset synchronizers are
-bypassed, and ``clk_core`` and ``pclk`` run at 25 MHz from the tester. ``scan_in[k]`` and
-``scan_out[k]`` are the ends of chain ``k`` of eight. SRAM BIST pins are tied inactive inside the
-block and are not brought out.
+The block has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chain ``k`` is a top
+segment followed by chain ``k mod 2`` of partition ``k / 2``, so ``u_part0`` carries chains 0 and
+1. Each top segment ends on a scan boundary register, which feeds the partition's scan input. The
+pclk flops sit at the start of one top segment and the divider flops at the start of another, each
+behind a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - partition chain
+     - flops (top segment and partition chain)
+     - lockup latches
+   * - 0
+     - ``u_part0`` chain 0
+     - 318 + 1,393 = 1,711
+     - 2
+   * - 1
+     - ``u_part0`` chain 1
+     - 318 + 1,393 = 1,711
+     - 1
+   * - 2
+     - ``u_part1`` chain 0
+     - 318 + 1,393 = 1,711
+     - 3
+   * - 3
+     - ``u_part1`` chain 1
+     - 318 + 1,393 = 1,711
+     - 1
+   * - 4 to 7
+     - ``u_part2`` and ``u_part3``, chains 0 and 1
+     - 317 + 1,393 = 1,710
+     - 1
+
+``test_mode`` high selects ``clk_core`` at the clock muxes in place of the dividers and bypasses
+the reset synchronizers. ``scan_en`` high makes every scan flop take its scan input and holds every
+clock gate open. Shift runs at 25 MHz on ``clk_core`` and ``pclk``, with both ``test_mode`` and
+``scan_en`` high. The shift constraints hold ``scan_en`` high, so capture cycles (``test_mode``
+high and ``scan_en`` low) are timed by neither constraint set. SRAM BIST pins are tied inactive
+inside the block and are not brought out.
+
+Open items
+----------
+
+The top is being rebuilt on the present outline, and its figures are not yet measured:
+
+- column and band utilization: TBD-TOP
+- cells as placed and cell area: TBD-TOP
+- static IR drop of the top: TBD-TOP
+- scan chain lengths: TBD-TOP
+- antenna areas at the top's ports: TBD-TOP
+
+The cases R10 to R13 of the design review stay open until the runs that cover them are recorded.

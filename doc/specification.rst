@@ -377,8 +377,27 @@ synchronous paths over one clk_core period, with no exception. Their receivers r
 and hold rules above instead of synchronizers. Only the APB handshake and the reset inputs have
 synchronizers.
 
-Registers on synchronous crossings have names that begin with ``xing_``, and synchronizer flops
-sit in instances of ``sync_2ff``. The crossings are:
+Every register on a crossing is found in the netlist by one of the three queries below. The
+crossing report (``scripts/crossing_report.tcl``) fails when a register on a crossing path is found
+by none of them, and when a register named ``xing_`` is on no crossing path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - netlist names
+   * - every register on a synchronous crossing, unless listed below
+     - ``*.xing_*``
+   * - synchronizer stages, which are every register of a ``reset_sync`` instance (``u_rst_*``) and
+       of a ``sync_2ff`` instance (``u_sync_*``)
+     - ``u_rst_*.*``, ``*.u_sync_*.*``
+
+Synthesis names a register that drives an output port of its module after that port. A crossing
+register must therefore be the output port itself or drive no port, and the second stage of a
+``sync_2ff`` is named after its output (``u_hub.u_sync_req.data_out``). Only the integer halves of
+the canceller's gain accumulators are read in clk_core, so only they carry the prefix
+(``xing_gain_i``, ``xing_gain_q``). Their fraction bits (``gain_fraction_i``, ``gain_fraction_q``)
+stay in clk_div2. The synchronous crossings are:
 
 .. list-table::
    :header-rows: 1
@@ -409,8 +428,8 @@ sit in instances of ``sync_2ff``. The crossings are:
      - ``u_peak.u_laneN.xing_set_shift``
    * - clk_div2 canceller status
      - clk_core register hub
-     - ``u_canceller.xing_gain_*``, ``xing_res_power``, ``xing_res_windows``
-     - hub read data register ``u_hub.rdata``
+     - ``u_canceller.xing_gain_i``, ``xing_gain_q``, ``xing_res_power``, ``xing_res_windows``
+     - hub read data register ``u_hub.xing_rdata``
    * - clk_core reset synchronizer
      - clk_div2, clk_div4 reset synchronizers
      - ``u_rst_core``
@@ -496,6 +515,344 @@ enable on ``scan_en``. In test mode the clock muxes select clk_core and the rese
 bypassed. SRAM BIST inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1. The scan
 ports stand in the RTL with their outputs tied low until scan insertion stitches the chains.
 
+Floorplan
+---------
+
+Utilization is the standard-cell area, without fill, tap and decap cells, over the core area that
+the macros leave free.
+
+Partition
+~~~~~~~~~
+
+The partition is a rectangle with one accumulator SRAM in each corner and the logic channel
+between the two SRAM rows. The channel opens onto the west edge, where every pin lies.
+
+.. list-table:: Partition outline
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - die
+     - 1,400.16 x 892.08 um, 1,249,055 um2 (goal at most 1,251,000 um2)
+   * - core
+     - 1,390.56 x 884.52 um, 234 rows of 3.78 um, inset 4.80 um (x) and 3.78 um (y)
+   * - macros
+     - four 685.49 x 219.77 um two-port SRAMs and one 236.8 x 191.34 um code SRAM, 647,910 um2
+   * - core left free by the macros
+     - 582,068 um2
+   * - standard cells (run part-07)
+     - 300,583 um2, 51.6%
+
+The width is set by the two accumulator SRAMs of a row, 2 x 685.49 um, with a slot of 19.58 um
+between them that their halos close. The height follows from the cell area at 52%. The macros
+cover 4 x 685.49 x 219.77 + 236.8 x 191.34 = 647,910 um2, and the 300,583 um2 of cells need
+300,583 / 0.52 = 578,043 um2 of free core. The core then needs 1,225,953 um2, which is 881.6 um at
+the core width of 1,390.56 um and is rounded up to 234 rows (884.52 um). The die adds 4.80 um on
+the east and west sides and one row on the north and south sides.
+
+.. list-table:: Partition macros
+   :header-rows: 1
+
+   * - instance
+     - lower-left corner (um)
+     - orientation
+     - pins face
+   * - ``u_acc_b0i.u_sram.u_mem`` (``ACC_B0I``, northwest)
+     - 4.80, 668.53
+     - R0
+     - south
+   * - ``u_acc_b0q.u_sram.u_mem`` (``ACC_B0Q``, northeast)
+     - 709.87, 668.53
+     - R0
+     - south
+   * - ``u_acc_b1i.u_sram.u_mem`` (``ACC_B1I``, southwest)
+     - 4.80, 3.78
+     - MX
+     - north
+   * - ``u_acc_b1q.u_sram.u_mem`` (``ACC_B1Q``, southeast)
+     - 709.87, 3.78
+     - MX
+     - north
+   * - ``u_code.u_mem`` (code SRAM)
+     - 1,158.56, 350.37
+     - R0
+     - south
+
+The accumulator SRAMs are flush with the core corners, and the south pair is mirrored so that all
+four have their pins on the channel. The channel between the SRAM rows is 884.52 - 2 x 219.77 =
+444.98 um high. The code SRAM is flush with the east core edge and centred on the middle of the
+core (y 446.04 um). Placement blockages keep standard cells 10 um from each accumulator SRAM and
+20 um from the code SRAM, which leaves a channel of 424.98 um between the halos for every standard
+cell. The placer is given no regions inside the channel.
+
+The 129 signal pins are on Metal3 on the west edge, from 25 um inside the north SRAM row to 25 um
+inside the south one (y 643.44 to 248.64 um), about 3.08 um apart. North to south they are the
+register bus, ``test_mode``, ``scan_en`` and the scan ports, ``clk_core`` and ``rst_n`` (y 384.3 um),
+the residual inputs and the dump bus.
+
+Top
+~~~
+
+The four partitions stand in a column against the east edge. The top's own logic lies in a west
+column beside them and in a band south of them. The figures below are the outline as set in the
+flow.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - die
+     - 1,572.48 x 3,931.20 um, 2.50 to 1, 6,181,733 um2 (goal at most 6,200,000 um2)
+   * - core
+     - 1,552.32 x 3,908.52 um, 1,034 rows, inset 10.08 um (x) and 11.34 um (y)
+   * - partitions
+     - four ``corr_part`` in R0, flush with the east core edge, 10 um halo
+   * - channels between partitions
+     - 20.16 um (the specification allows 30 um at most)
+   * - west column
+     - 142.16 x 3,638.80 um, x 10.08 to 152.24 um, y 281.06 to 3,919.86 um
+   * - south band
+     - 1,552.32 x 269.72 um, y 11.34 to 281.06 um
+
+.. list-table:: Partition placement
+   :header-rows: 1
+
+   * - instance
+     - lower-left corner (um)
+   * - ``u_part0``
+     - 162.24, 3,027.78
+   * - ``u_part1``
+     - 162.24, 2,115.54
+   * - ``u_part2``
+     - 162.24, 1,203.30
+   * - ``u_part3``
+     - 162.24, 291.06
+
+``u_part0`` is flush with the north edge of the core, and each partition below it sits
+892.08 + 20.16 = 912.24 um lower. The core height is four partitions, three channels, the halo
+under ``u_part3`` and the band, 4 x 892.08 + 3 x 20.16 + 10 + 269.72 = 3,908.52 um. The core
+width is the column, the partitions' west halo and one partition, 142.16 + 10 + 1,400.16 =
+1,552.32 um. The channels carry routing only and are covered by placement blockages. The power
+grid needs them at 20.16 um: at 10.08 um it cannot place its straps there (run top-07).
+
+The column and the band are sized from measured cell areas. After the clock tree of a trial
+outline (run top-07, outline B) the peak unit held 258,485 um2 of standard cells and the rest of the
+top 172,664 um2. The band takes the peak unit at 62%, 258,485 / 0.62 = 416,900 um2, which is
+268.6 um over the core width and is rounded to whole rows. The column is then as wide as the die
+area allows, because it carries about 210 through-nets beside ``u_part2`` (register bus,
+read-back and dump buses, residual broadcast, scan, clocks) on top of its own logic's wiring: at
+110 um it had about 305 vertical tracks and overflowed, at 142.16 um it has about 400.
+
+.. list-table:: Column and band
+   :header-rows: 1
+
+   * - region
+     - area
+     - cells after the tree of run top-07 (outline B)
+     - utilization at those cells
+     - measured, routed (run top-08)
+   * - west column
+     - 142.16 x 3,638.80 = 517,292 um2
+     - 172,664 um2
+     - 33%
+     - TBD-TOP
+   * - south band
+     - 1,552.32 x 269.72 = 418,692 um2
+     - 258,485 um2
+     - 62%
+     - TBD-TOP
+
+The column holds, north to south, the APB bridge and register hub under the APB pins, the input
+stage and canceller beside ``u_part0`` and ``u_part1`` and the ``fe_`` pins, and the clock
+generation and reset synchronizers beside ``clk_core`` and ``rst_n``. The residual broadcast,
+the register bus and the read-back buses run south in the column to each partition's west pins,
+and each dump bus runs down it to its lane. Beside ``u_part2`` and ``u_part3`` it carries wiring
+and little logic.
+
+The band holds, west to east, peak lanes 0 and 1, the report formatter and lanes 2 and 3. The
+formatter has a slice of 60 um in the middle and each lane a quarter of the rest (373.08 um).
+Each lane hands the formatter a 187-bit report, so with the formatter in the middle the worst cut
+beside it carries about 480 nets, and only the 33 report outputs run west to the ``rpt_`` pins.
+After global placement of the whole design, each lane and the formatter are placed again alone in
+their slices (``flow/corr_top/place_units.tcl``), because the placer's own fence regions diverge
+with the partitions in the design (run top-07). A gate joins the unit of its flops' neighbours,
+first where they agree and then by majority. Both placements aim at a density of 0.45, so that
+repair and clock buffers land among the cells.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports in order
+   * - west, north to south
+     - Metal3
+     - ``fe_rx_i``, ``fe_rx_q``, ``fe_host_i``, ``fe_host_q``, ``fe_valid`` beside ``u_part0`` and
+       ``u_part1``, then ``clk_core`` and ``rst_n`` at the channel between ``u_part1`` and
+       ``u_part2``, then ``rpt_data``, ``rpt_valid`` and ``rpt_clk`` beside the band
+   * - north, west to east
+     - Metal4
+     - ``pclk``, ``presetn`` and the ``apb_`` ports, above the column
+   * - south, west to east
+     - Metal4
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, below the column
+
+Bus bits run from the highest index first. The west edge follows the neighbor's pin order.
+``clk_core`` sits near the middle of the four partition clock pins, where the trunk to them
+starts. The APB pins are a whole number of Metal4 tracks apart, at least two (0.96 um), which
+needs at least 86 x 0.96 = 82.56 um for the 87 pins. Over the column's 142.16 um they take three
+tracks each (1.44 um, 123.84 um in all).
+
+Power
+-----
+
+Both levels have Metal1 rails on every row, fed from TopMetal1 straps. The partition's TopMetal1
+straps are its supply pins. The top's TopMetal2 straps run east to west across the core and are the
+block's supply pins.
+
+.. list-table:: Power grid (um)
+   :header-rows: 1
+
+   * - level
+     - layer
+     - use
+     - width
+     - pitch
+     - VDD to VSS
+     - offset
+     - direction
+   * - partition
+     - Metal1
+     - rails
+     - 0.44
+     - one row
+     -
+     -
+     - horizontal
+   * - partition
+     - Metal5
+     - straps over each SRAM
+     - 2.0
+     - 20.0
+     - 8.0
+     - 5.0
+     - horizontal
+   * - partition
+     - TopMetal1
+     - straps, supply pins
+     - 4.0
+     - 50.4
+     - 21.2
+     - 10.0
+     - vertical
+   * - top
+     - Metal1
+     - rails
+     - 0.44
+     - one row
+     -
+     -
+     - horizontal
+   * - top
+     - TopMetal1
+     - straps
+     - 4.0
+     - 50.4
+     - 21.2
+     - 10.0
+     - vertical
+   * - top
+     - TopMetal2
+     - straps, supply pins
+     - 4.0
+     - 50.4
+     - 21.2
+     - 10.0
+     - horizontal
+
+In the partition the rails connect straight to TopMetal1. The SRAM supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) run upright on Metal4, so each SRAM has a grid of its own, with a 2 um
+halo, whose Metal5 straps cross those pins and connect to them and to TopMetal1. ``VDD!`` and
+``VDDARRAY!`` both join VDD. The partition routes signals below TopMetal1.
+
+In the top the rails connect to TopMetal1 and TopMetal1 to TopMetal2. Over each partition a grid
+with connections only joins the partition's TopMetal1 straps to the TopMetal2 straps that cross
+it. The top routes signals up to TopMetal1, and TopMetal2 carries supply only. The TopMetal2 straps
+are 4 um wide, under the 5 um width above which the kit's TM2.bR rule applies. A chip TopMetal2
+line wider than 5 um must therefore keep 5 um from the block's straps where it runs beside them for
+more than 50 um.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because the partition's drop
+adds to the top's. Each level is held to 1.5%, measured from its own supply pins with an ideal
+supply.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured
+     - fed at
+   * - partition
+     - 1.5%
+     - 0.028% (0.34 mV), run part-07
+     - its TopMetal1 pins
+   * - top
+     - 1.5%
+     - TBD-TOP (0.103%, 1.24 mV, in run top-05)
+     - its TopMetal2 pins
+
+Sizes
+-----
+
+Cells are counted as placed in the final layout, after placement and design repair, without fill,
+tap, decap, tie and antenna cells. Cell area counts every standard cell except fill, tap and decap
+cells, as utilization does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - plan
+     - cells as placed
+     - of which sequential
+     - tie, antenna
+     - cell area
+     - run
+   * - partition
+     - 17,000
+     - 13,843
+     - 2,812
+     - 564, 41
+     - 300,583 um2
+     - part-07
+   * - top, previous outline
+     - 13,000
+     - 30,525
+     - 2,577
+     - 347, 657
+     - 442,398 um2
+     - top-05
+   * - top, this outline
+     - 13,000
+     - TBD-TOP
+     - TBD-TOP
+     - TBD-TOP
+     - TBD-TOP
+     - top-07
+
+Sequential cells include the clock gates and lockup latches. For top-05 the sign-off command counts
+25,549 logic cells and 2,540 registers.
+
+At ``TREE_WIDTH`` 32 the partition is 19% under its estimate of 17,000 cells, because the
+residual buffers and accumulators came out as plain gated registers (``runs/trial_synthesis.rst``).
+The top is 2.3 times its estimate of 13,000 cells, mostly because of the canceller's four 16x12
+multipliers (about 1,150 cells each) and the peak lanes (about 2,700 cells each). Four partitions
+and the top of run top-05 make 85,897 cells against the 81,000 of the plan. The outlines above are
+derived from the measured cell areas, 300,583 um2 for the partition and 442,398 um2 for the top,
+and ``TREE_WIDTH`` stays at 32.
+
 RTL freeze
 ----------
 
@@ -509,3 +866,14 @@ Changes after the freeze:
   in run top-04 found each partition's ``scan_in`` pins driven from the end of a stitched top
   segment in the netlist and from the ``scan_in`` ports in the RTL (``u_part*/scan_in`` unmatched
   or differing). With the boundary registers both drive them from the same register.
+- ``pass_control``, ``sample_input``, ``corr_part``, ``host_canceller``, ``reg_hub`` and ``corr_top``: crossing
+  registers renamed, with the function unchanged. A review of the crossing report of run top-05
+  found crossing registers without the prefix that the specification's query uses. Synthesis had
+  named the partition's dump launch registers and residual capture registers after the ports that
+  they drove (``u_pass.dump_*``, ``u_sample.sample_*``), and these ports now carry the register
+  names (``xing_dump_*``, ``xing_res_i``, ``xing_res_q``). The report also found the 16 fraction
+  bits of each gain accumulator, named ``xing_gain_*``, on no crossing path, since the hub reads only
+  the integer halves. Each accumulator is split into its integer half (``xing_gain_i``,
+  ``xing_gain_q``), which is an output port of the canceller, and its fraction (``gain_fraction_i``,
+  ``gain_fraction_q``). The hub's read data register, which captures the canceller status, is
+  renamed ``xing_rdata``.

@@ -71,5 +71,10 @@ export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # route and finish
+# The repairs after global routing are left to the scripted ECO. With both corners in one session the
+# divided clocks get the slow corner's latency at the fast one too, and hold repair chased misses that
+# sign-off, one corner at a time, does not see (run top-08: stuck at -0.399 ns on the first scan flop
+# of a lane for over half an hour, a few buffers an iteration).
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
