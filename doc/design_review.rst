@@ -122,30 +122,34 @@ or run that covers it and its state at the commit of this file.
        carries about 480 nets, and only the 33 report outputs run west to the ``rpt_`` pins with
        about 19.8 ns of the clk_div4 period
      - global route of the new top with no overflow and its congestion map committed (run
-       top-07), output timing of ``rpt_data`` and ``rpt_valid`` at both corners; open
+       top-08), output timing of ``rpt_data`` and ``rpt_valid`` at both corners; STATE-R10
    * - R11
      - beside ``u_part2`` about 209 nets run through a 110 um column against about 263 tracks on
        Metal2, Metal4 and TopMetal1 after the power straps, which leaves about 50 tracks for the
        canceller and the 153 settings and status wires between hub and canceller
      - high
-     - column aimed at about 43% with the canceller beside ``u_part0`` and ``u_part1``, and a trial
-       global route before the outline is fixed. Where it is short, the read-back buses are merged
-       beside the partitions or the column is widened within the die area
-     - trial global route of the new outline (run top-07 trial), with the overflow and the
-       column's congestion recorded in ``runs/``; open
+     - trial global routes before the outline was fixed (run top-07). The 110 um column
+       overflowed (about 5,500 units of vertical overflow, 340 to 520 nets across a line in the
+       column), so the column was widened to 142.16 um within the die area, TopMetal1 was opened
+       over the partitions in the abstract that the top reads, and the top's global route keeps
+       less reserve on the vertical layers. The read-back buses were not merged
+     - global routes of runs top-07 (outlines A to D, overflow recorded) and top-08 (no
+       overflow); STATE-R11
    * - R12
      - the band was sized for a peak unit of half the top's cell area, but with about 1,700 of
        the 2,540 top flops it is nearer 60% (253,000 to 275,000 um2), which at equal utilization
        needs a band of 310 to 354 um and gives 2.59 to 2.62 to 1
      - medium
-     - band of 292.4 um aimed at about 62% and column of 110.0 um at about 43%, giving 2.567 to 1
-       and 6,090,240 um2 against the goal of 6,200,000 um2
+     - band sized from the measured cell area of the peak unit after the tree (258,485 um2 in
+       run top-07) at 62%, 269.72 um, and the column at 142.16 um, giving 2.50 to 1 and
+       6,181,733 um2 against the goal of 6,200,000 um2 (a 209 um band at 78% overflowed in run
+       top-07)
      - layout-target script on the routed top (ratio, die area, utilization of column and band);
-       open
+       STATE-R12
    * - R13
      - 87 APB ports spread over 80 um of the north edge and snapped to 0.48 um Metal4 tracks put
        six pairs 0.48 um apart, where their 0.6 um pins overlap
      - medium
      - APB pins a whole number of Metal4 tracks apart, at least two (0.96 um), so 87 pins take
        82.56 um, and the pin script stops when the edge is too short
-     - floorplan check of pin spacing on every edge, seen to fail on a crowded edge; open
+     - floorplan check of pin spacing on every edge, seen to fail on a crowded edge; STATE-R13

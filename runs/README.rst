@@ -160,6 +160,26 @@ the macros leave free.
      - 0
      - 0 (sign-off drc)
      - 442,410 um2 (sign-off)
+   * - `part-08 <part-08.rst>`_
+     - 2026-12-25
+     - 4579a5d (crossing registers renamed)
+     - GDS, ECO with SRAM input diodes, sign-off (record)
+     - +1.211 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 301,334 um2, 51.8%
+   * - `top-07 <top-07.rst>`_
+     - 2026-12-25
+     - 4579a5d
+     - global route of four trial outlines at 2.42 to 2.57:1, each stopped there
+     - not judged
+     - not judged
+     - not judged
+     - 9,928 to 149,795 (outlines A, B, D), none routed
+     - not routed
+     - not measured
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,
 for example ``make picture-corr_part PICTURE_STAGE=3_place PICTURE=$PWD/runs/images/part-06_placed.png``.

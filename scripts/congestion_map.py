@@ -5,7 +5,7 @@ usage: congestion_map.py ROUTE.guide DESIGN.def PARTITION.lef OUTPUT.png
 
 Each guide box uses one track in every routing cell it covers, in its layer's direction. The map
 shows, for each cell, the larger of the horizontal and vertical use over the capacity that the
-router is given (tracks on the cell grid less the layer adjustments of flow/common/fastroute.tcl).
+router is given (tracks on the cell grid less the top's layer adjustments).
 Over a hardened partition Metal1 to Metal5 have no capacity, so any use there shows as overflow.
 The summary lines give the use in the west column and the south band of the top.
 """
@@ -14,13 +14,14 @@ import struct
 import sys
 import zlib
 
-# track pitch (um) across the layer's direction, and the share the router may use
+# track pitch (um) across the layer's direction, and the share the top's router may use
+# (flow/common/fastroute.tcl with the top's own adjustments in flow/corr_top/pre_global_route.tcl)
 LAYERS = {
-    "Metal2": ("v", 0.48, 0.35),
-    "Metal3": ("h", 0.42, 0.50),
-    "Metal4": ("v", 0.48, 0.85),
+    "Metal2": ("v", 0.48, 0.90),
+    "Metal3": ("h", 0.42, 0.60),
+    "Metal4": ("v", 0.48, 0.95),
     "Metal5": ("h", 0.42, 0.85),
-    "TopMetal1": ("v", 2.28, 0.85),
+    "TopMetal1": ("v", 2.28, 0.95),
 }
 PARTITION_LAYERS = {"TopMetal1"}
 
@@ -141,11 +142,13 @@ def main():
                 return tuple(int(p + (q - p) * t) for p, q in zip(ca, cb))
         return stops[-1][1]
 
+    # two pixels a routing cell
     raw = b""
     for row in reversed(range(rows)):
-        raw += b"\x00" + b"".join(bytes(colour(ratio[row][c])) for c in range(columns))
+        line = b"\x00" + b"".join(bytes(colour(ratio[row][c])) * 2 for c in range(columns))
+        raw += line * 2
     png = b"\x89PNG\r\n\x1a\n"
-    for kind, data in ((b"IHDR", struct.pack(">IIBBBBB", columns, rows, 8, 2, 0, 0, 0)),
+    for kind, data in ((b"IHDR", struct.pack(">IIBBBBB", 2 * columns, 2 * rows, 8, 2, 0, 0, 0)),
                        (b"IDAT", zlib.compress(raw, 9)), (b"IEND", b"")):
         png += struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
     open(output, "wb").write(png)

@@ -79,7 +79,7 @@ input_ns = [0.0, 10.0]
 
 [[macro]]
 name = "corr_part"
-lef = "build/corr_part/results/ihp-sg13g2/corr_part/base_eco/corr_part.lef"
+lef = "build/corr_part/antenna/base_eco/corr_part_antenna.lef"
 gds = "build/corr_part/results/ihp-sg13g2/corr_part/base_eco/6_final.gds"
 lib = { slow = "build/corr_part/results/ihp-sg13g2/corr_part/base_eco/corr_part_slow.lib", typical = "build/corr_part/results/ihp-sg13g2/corr_part/base_eco/corr_part_typ.lib", fast = "build/corr_part/results/ihp-sg13g2/corr_part/base_eco/corr_part_fast.lib" }
 

@@ -76,5 +76,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # sign-off, one corner at a time, does not see (run top-08: stuck at -0.399 ns on the first scan flop
 # of a lane for over half an hour, a few buffers an iteration).
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Antenna repair after detailed routing is left to the ECO as well: the flow's second detailed route,
+# after 164 diodes, ran over half an hour on one thread in its fourth guide-tile iteration (run top-08).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
