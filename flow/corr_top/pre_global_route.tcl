@@ -8,3 +8,13 @@ set_global_routing_layer_adjustment Metal2 0.10
 set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment TopMetal1 0.05
+
+# Design and setup repair on placement estimates, ahead of global routing, since the flow's own
+# repairs after it are skipped (config.mk). Left to the ECO, they rerouted 131 nets of the routed top,
+# and its detailed route then spent over 20 minutes an iteration on the last 80 violations (run top-08).
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
+::move_off_partitions
+detailed_placement
