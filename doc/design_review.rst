@@ -122,7 +122,7 @@ or run that covers it and its state at the commit of this file.
        carries about 480 nets, and only the 33 report outputs run west to the ``rpt_`` pins with
        about 19.8 ns of the clk_div4 period
      - global route of the new top with no overflow and its congestion map committed (run
-       top-08), output timing of ``rpt_data`` and ``rpt_valid`` at both corners; STATE-R10
+       top-08), output timing of ``rpt_data`` and ``rpt_valid`` at both corners; open (global route recorded, routed output timing not yet measured)
    * - R11
      - beside ``u_part2`` about 209 nets run through a 110 um column against about 263 tracks on
        Metal2, Metal4 and TopMetal1 after the power straps, which leaves about 50 tracks for the
@@ -134,7 +134,7 @@ or run that covers it and its state at the commit of this file.
        over the partitions in the abstract that the top reads, and the top's global route keeps
        less reserve on the vertical layers. The read-back buses were not merged
      - global routes of runs top-07 (outlines A to D, overflow recorded) and top-08 (no
-       overflow); STATE-R11
+       overflow); closed by the global route of run top-08
    * - R12
      - the band was sized for a peak unit of half the top's cell area, but with about 1,700 of
        the 2,540 top flops it is nearer 60% (253,000 to 275,000 um2), which at equal utilization
@@ -145,11 +145,11 @@ or run that covers it and its state at the commit of this file.
        6,181,733 um2 against the goal of 6,200,000 um2 (a 209 um band at 78% overflowed in run
        top-07)
      - layout-target script on the routed top (ratio, die area, utilization of column and band);
-       STATE-R12
+       open (not yet run on the routed top)
    * - R13
      - 87 APB ports spread over 80 um of the north edge and snapped to 0.48 um Metal4 tracks put
        six pairs 0.48 um apart, where their 0.6 um pins overlap
      - medium
      - APB pins a whole number of Metal4 tracks apart, at least two (0.96 um), so 87 pins take
        82.56 um, and the pin script stops when the edge is too short
-     - floorplan check of pin spacing on every edge, seen to fail on a crowded edge; STATE-R13
+     - floorplan check of pin spacing on every edge, seen to fail on a crowded edge; closed (the top of run top-08 passes, closest north-edge gap 0.840 um)

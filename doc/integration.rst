@@ -292,7 +292,7 @@ from it.
 
 The specification's static IR-drop limit of 3% per rail is shared between the block's levels,
 because their drops add. The partitions and the top each have 1.5%, measured from their own supply
-pins with an ideal supply. The partition measures 0.028% and the top TBD-TOP. The drop of the
+pins with an ideal supply. The partition measures 0.029% (run part-08). The top measured 0.103% on its previous outline (run top-05) and is not yet measured on the present one. The drop of the
 chip grid up to the block's TopMetal2 pins is outside these figures.
 
 Antenna areas at the ports
@@ -341,7 +341,7 @@ the top's abstract and final DEF, gives them. On the routed top of run top-05 th
      -
      - 0.7068 to 2.8272
 
-The figures of the present outline are TBD-TOP.
+The figures above are those of the previous outline (run top-05); the top's ports keep their names and sides on the present outline, and its abstract is annotated by the same script in ``make handoff``.
 
 Scan
 ----
@@ -390,12 +390,8 @@ inside the block and are not brought out.
 Open items
 ----------
 
-The top is being rebuilt on the present outline, and its figures are not yet measured:
+The top is routed on the present outline but not yet signed off (run top-08). Its column and band
+utilization, cells as placed, static IR drop and clock latencies are not yet measured there, and
+the hand-off views have been built only from the previous outline's layouts.
 
-- column and band utilization: TBD-TOP
-- cells as placed and cell area: TBD-TOP
-- static IR drop of the top: TBD-TOP
-- scan chain lengths: TBD-TOP
-- antenna areas at the top's ports: TBD-TOP
-
-The cases R10 to R13 of the design review stay open until the runs that cover them are recorded.
+The design review's cases R10 and R12 stay open until the routed top is measured.

@@ -656,12 +656,12 @@ read-back and dump buses, residual broadcast, scan, clocks) on top of its own lo
      - 142.16 x 3,638.80 = 517,292 um2
      - 172,664 um2
      - 33%
-     - TBD-TOP
+     - not yet measured
    * - south band
      - 1,552.32 x 269.72 = 418,692 um2
      - 258,485 um2
      - 62%
-     - TBD-TOP
+     - not yet measured
 
 The column holds, north to south, the APB bridge and register hub under the APB pins, the input
 stage and canceller beside ``u_part0`` and ``u_part1`` and the ``fe_`` pins, and the clock
@@ -796,11 +796,11 @@ supply.
      - fed at
    * - partition
      - 1.5%
-     - 0.028% (0.34 mV), run part-07
+     - 0.029% (0.35 mV), run part-08
      - its TopMetal1 pins
    * - top
      - 1.5%
-     - TBD-TOP (0.103%, 1.24 mV, in run top-05)
+     - not yet measured on this outline (0.103%, 1.24 mV, in run top-05)
      - its TopMetal2 pins
 
 Sizes
@@ -822,11 +822,11 @@ cells, as utilization does.
      - run
    * - partition
      - 17,000
-     - 13,843
+     - 13,783
      - 2,812
-     - 564, 41
-     - 300,583 um2
-     - part-07
+     - 570, 268
+     - 301,334 um2
+     - part-08
    * - top, previous outline
      - 13,000
      - 30,525
@@ -836,11 +836,11 @@ cells, as utilization does.
      - top-05
    * - top, this outline
      - 13,000
-     - TBD-TOP
-     - TBD-TOP
-     - TBD-TOP
-     - TBD-TOP
-     - top-07
+     - not yet measured on the routed layout
+     -
+     -
+     -
+     - top-08
 
 Sequential cells include the clock gates and lockup latches. For top-05 the sign-off command counts
 25,549 logic cells and 2,540 registers.

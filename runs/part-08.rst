@@ -1,5 +1,5 @@
 part-08: renamed crossing registers, slew margin and SRAM input diodes
-=====================================================================
+======================================================================
 
 Partition from synthesis after the crossing registers were renamed (``u_pass.xing_dump_*`` and
 ``u_sample.xing_res_*``, see the specification's RTL freeze section), with
