@@ -35,9 +35,9 @@ repair_design -slew_margin 30 -cap_margin 30
 set_case_analysis 0 [get_ports test_mode]
 
 # Setup is repaired here, since the flow leaves out its repairs after global routing. The canceller's
-# residual path, a 16x12 complex product in one clk_div2 cycle, was 1.13 ns short once routed (run
-# top-08), and the placement estimates read it shorter than the extraction, hence the margin.
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
+# residual path, a 16x12 complex product in one clk_div2 cycle, read 1.15 ns longer after global
+# routing than on the placement estimates that this repair uses (run top-08), hence the margin.
+repair_timing -setup -setup_margin 1.0 -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # In shift mode presetn is a tester input timed against pclk, and its shortest path, into the reset
