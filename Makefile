@@ -98,10 +98,16 @@ finish-corr_top:
 # 0.05 ns, input hold at the fast corner missed at sign-off (run top-04); at 0.15 ns one round met it.
 TOP_ECO_HOLD_MARGIN ?= 0.15
 
+# two rounds: the first on placement estimates, the second on the first round's extraction
 eco-corr_top:
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(TOP_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+		ECO_PARASITICS=placement ECO_SETUP_MARGIN=1.0 \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/corr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT)2 ECO_SOURCE=$(TOP_RESULTS)_eco ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+		ECO_PARASITICS=spef ECO_SETUP_MARGIN=0.9 \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/corr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT)2 do-6_report do-gds
 
 # a copy of the partition's abstract with the gate area behind each input pin and the driver's diffusion
 # area on each output pin, which the top reads, so that its antenna repair sees the partition's gates
@@ -196,7 +202,7 @@ include $(PROJECT_DIR)/mk/handoff.mk
 
 # every level from the RTL to GDS, ECOs and views included, then the sign-off command on each level
 # and the project's own scripts; each step runs, and the target fails when any of them does
-TOP_FINAL = $(BUILD_DIR)/corr_top/results/ihp-sg13g2/corr_top/$(FLOW_VARIANT)_eco
+TOP_FINAL = $(BUILD_DIR)/corr_top/results/ihp-sg13g2/corr_top/$(FLOW_VARIANT)_eco2
 
 .PHONY: signoff layouts handoff abstract-corr_top
 layouts:
@@ -220,9 +226,9 @@ signoff: layouts
 
 # the top's abstract for chip integration, one corner per session
 abstract-corr_top:
-	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco ABSTRACT_SOURCE=6_final CORNERS=fast do-generate_abstract
-	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco ABSTRACT_SOURCE=6_final CORNERS=typ do-generate_abstract
-	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco ABSTRACT_SOURCE=6_final CORNERS=slow do-generate_abstract
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco2 ABSTRACT_SOURCE=6_final CORNERS=fast do-generate_abstract
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco2 ABSTRACT_SOURCE=6_final CORNERS=typ do-generate_abstract
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco2 ABSTRACT_SOURCE=6_final CORNERS=slow do-generate_abstract
 
 # hand-off views of both levels, their constraints and the crossing report of the flat timing at
 # both corners, then the read-back of the top's views against its sign-off figures

@@ -28,16 +28,21 @@ global_route -start_incremental
 # test_mode is held low for timing, and the resizer then leaves the nets behind it alone, though their
 # slew and capacitance count in every mode. It is released for the electrical repair only. The margins
 # cover sign-off's max RC, 12% above the flow's extraction.
-# The new nets of a round have no extracted parasitics, so the electrical repair reads estimates for all.
+# The first round's new nets have no extracted parasitics, so its repairs read placement estimates for
+# all. The second round repairs on the first round's extraction, where the estimates missed routed
+# detours (run top-08: the canceller's path read 1.15 ns longer after routing).
 unset_case_analysis [get_ports test_mode]
-estimate_parasitics -placement
+if {$::env(ECO_PARASITICS) eq "placement"} {
+    estimate_parasitics -placement
+}
 repair_design -slew_margin 30 -cap_margin 30
 set_case_analysis 0 [get_ports test_mode]
 
 # Setup is repaired here, since the flow leaves out its repairs after global routing. The canceller's
 # residual path, a 16x12 complex product in one clk_div2 cycle, read 1.15 ns longer after global
-# routing than on the placement estimates that this repair uses (run top-08), hence the margin.
-repair_timing -setup -setup_margin 1.0 -repair_tns 100
+# routing than on placement estimates, and sign-off's maximum RC adds 0.7 ns to the flow's nominal
+# extraction on it (run top-08), hence the margins.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # In shift mode presetn is a tester input timed against pclk, and its shortest path, into the reset
