@@ -19,8 +19,11 @@ generation, and the peak band under `u_part3` with lanes 0 and 1, the report for
 4579a5d's RTL with the scripts of commit 62b7d48) gives SIGNOFF PASS with its figures recorded in
 `runs/signoff.csv`, and the stricter antenna deck marks nothing in its GDS. The top was redrawn to
 2.50:1 (1,572.48 x 3,931.20 um, 6.18 mm2) after four trial outlines (run top-07); its global route
-ends with no overflow (run top-08), but its routed layout has not yet passed the sign-off command,
-and `make signoff` has not been run from a clean checkout on this floorplan. The last signed top is
+ends with no overflow and it routes clean (run top-08), but it has not yet passed the sign-off
+command: after the first ECO round only `slack` (the canceller's residual path, -0.70 ns) and
+`electrical` (four pins over their slew limit) failed. A second ECO round on the first round's
+extraction is in the committed flow, and `make signoff` has not been run from a clean checkout on
+this floorplan. The last signed top is
 run top-05 on the old 2.21:1 outline (commit 2132aa8, run clean-01), which no longer matches the
 committed scripts. Figures below name their run; those of the top marked top-05 are from that
 earlier layout.
@@ -30,16 +33,20 @@ earlier layout.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 115.2 MHz, every mode and corner, 5% OCV | setup +1.211 ns, hold +0.054 ns; SIGNOFF PASS | part-08 |
-| clock, top | the same | not yet signed on the 2.50:1 outline; top-05 (old outline): setup +0.760 ns, hold +0.053 ns | top-08, top-05 |
+| clock, top | the same | first ECO round: setup -0.700 ns (canceller, 7 endpoints), hold +0.027 ns; not signed off. Old outline: +0.760 ns, +0.053 ns | top-08, top-05 |
+| crossing skew | 0.5 ns at every synchronous crossing, positive slack at both corners | at most 0.488 ns, all slacks positive | top-08 (first ECO round), `make signoff-scripts` |
+| domain skew | 0.6 ns | clk_core 0.875 ns (one hub register at 3.87 ns): missed | top-08 (first ECO round) |
+| insertion delay | 5.1 ns | 3.872 ns slow, 1.824 ns fast | top-08 (first ECO round) |
+| column and band | about 43% and 62% | 36.7% and 62.4% | top-08 (first ECO round), layout targets |
 | throughput | 533.34 cycles a block, 512-cycle pass, no drops | 533.33, 512, 0 | bench `test=workload` (part-08 sign-off) |
 | outline, top | rectangle of about 2.5:1 | 1,572.48 x 3,931.20 um, 2.50:1 | top-08 (as set in the flow) |
 | die area | partition at most 1,251,000 um2, top at most 6,200,000 um2 | 1,249,055 um2 and 6,181,733 um2 | part-08, top-08 |
 | partition utilization | 52% | 51.8% (cell area 301,334 um2 over 582,068 um2 free) | part-08 |
 | partition clock tree | 1.3 ns plus or minus 0.1 ns from its pin | mean 1.345 ns (slow), skew 0.230 ns | part-08 |
 | channels between partitions | 30 um at most | 20.16 um | top-08 |
-| stricter antenna deck (closing notes) | no mark above 220, aim 200 | partition: no mark; top: not yet run on the new layout (top-05: 570) | part-08 |
+| stricter antenna deck (closing notes) | no mark above 220, aim 200 | partition: no mark; top: 18 items at 200.2, none above (top-05: 570) | part-08, top-08 (first ECO round) |
 | static IR drop | 1.5% per level | partition 0.029%; top 0.103% on top-05 | part-08, top-05 |
-| DRC, LVS | clean, no waiver | partition clean | part-08 |
+| DRC, LVS | clean, no waiver | partition clean; top clean after the first ECO round | part-08, top-08 |
 | cells as placed | about 17,000 a partition and 13,000 at the top | 14,621 a partition (11,652 logic, 2,786 registers) | part-08 |
 | power (workload) | | partition 8.16 mW | part-08 |
 
@@ -69,8 +76,8 @@ Open:
   top-08), and `make signoff` from a clean checkout, the release runs (`signoff run --release`)
   and the hand-off of the new layouts follow it. `signoff/pending` is empty, so the sign-off
   command reports the top's misses as failures.
-- The top's clock latency bands, crossing skew, flat timing, the stricter antenna deck and the
-  column and band utilization are not yet measured on the routed 2.50:1 layout.
+- The top's clk_core domain skew (0.875 ns) misses the 0.6 ns limit, and the clk_div4 lane registers
+  land at 3.45 to 3.58 ns, above the plan's band of 3.2 plus or minus 0.2 ns (`runs/top-08.rst`).
 - The top is over its planned cell count; the savings named in `runs/trial_synthesis.rst` are not
   taken.
 - One canceller register (`u_canceller.lms_i[27]`) rests in the `rtl` check on 20,000 random
