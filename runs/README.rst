@@ -180,6 +180,17 @@ the macros leave free.
      - 9,928 to 149,795 (outlines A, B, D), none routed
      - not routed
      - not measured
+   * - `top-08 <top-08.rst>`_
+     - 2026-12-25
+     - 4579a5d, flow of commit 058dbb7
+     - GDS, first ECO round, whole sign-off: 28 passed, slack and electrical failed; second ECO round
+       not finished
+     - -0.700 (sign-off)
+     - -4.019 (sign-off, 7 endpoints)
+     - +0.027 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 450,938 um2 (sign-off)
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,
 for example ``make picture-corr_part PICTURE_STAGE=3_place PICTURE=$PWD/runs/images/part-06_placed.png``.

@@ -134,5 +134,19 @@ above the kit's 200 and under the 220 that the closing notes allow; nothing is a
 ECO, second round
 -----------------
 
-ROUND2
+The second round reads the first round's extraction (nominal RC) instead of placement estimates,
+with a setup margin of 0.9 ns for the 0.7 ns that sign-off's maximum RC adds on the canceller's
+path. It inserted 78 buffers for slew and capacitance (41 slew and 45 capacitance violations found
+on the extraction), resized 81 cells for setup, reaching +0.124 ns at its worst endpoint on the
+extraction (a scan input of the clk_div4 divider flop, which the flow times with ``scan_en`` free),
+and added 228 hold buffers; 1,045 nets were rerouted. Its detailed route went from 35,028
+violations to 89 in eight iterations (about 25 minutes) and was then in its ninth, a guide-tile
+iteration on one thread, for over 20 minutes when the session's time ran out. The round was not
+finished, so its layout has no sign-off figures; the first round's figures above are the top's
+latest.
+
+Not covered by this run: a whole sign-off of the second round, the top's views and ``make
+handoff`` on this outline, ``signoff run --release``, and ``make signoff`` from a clean checkout.
+A clean run of commit 2b129d3 (one ECO round) was started and stopped when the second round was
+added.
 

@@ -72,10 +72,11 @@ Closed:
 
 Open:
 
-- The top on the 2.50:1 outline is not signed off: its routing and ECO are being closed (run
-  top-08), and `make signoff` from a clean checkout, the release runs (`signoff run --release`)
-  and the hand-off of the new layouts follow it. `signoff/pending` is empty, so the sign-off
-  command reports the top's misses as failures.
+- The top on the 2.50:1 outline is not signed off (run top-08). The second ECO round, now part of
+  `make layouts`, had not finished: its detailed route was at 89 violations, in a guide-tile
+  iteration on one thread for over 20 minutes, when the session ended. `make signoff` from a clean
+  checkout, the release runs (`signoff run --release`) and the hand-off of the new layouts follow
+  it. `signoff/pending` is empty, so the sign-off command reports the top's misses as failures.
 - The top's clk_core domain skew (0.875 ns) misses the 0.6 ns limit, and the clk_div4 lane registers
   land at 3.45 to 3.58 ns, above the plan's band of 3.2 plus or minus 0.2 ns (`runs/top-08.rst`).
 - The top is over its planned cell count; the savings named in `runs/trial_synthesis.rst` are not
