@@ -459,6 +459,34 @@ domain against 0.6 ns, and 3.45 ns of insertion delay against 5.1 ns. The same l
 fast corner, where every delay is about half as long. SRAM clock pins can lead their flops by up
 to 0.2 ns, which helps the read path and the hold at the SRAM inputs.
 
+The top's tree on the 2.50:1 outline does not reach every band (run top-08, first ECO round, slow
+corner, routed). The crossing registers land as in the table below, so the crossing skew is at
+most 0.488 ns against 0.5 ns, with positive setup and hold slack at both corners. The hub register
+``u_hub.reg_valid[2]`` lands at 3.87 ns, which takes the clk_core domain skew to 0.875 ns against
+0.6 ns, and is an open miss. The divider flops are clocked at about 0.5 ns in place of 1.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - band of the plan
+     - reached
+   * - partition ``dump_`` launch registers (clk_core)
+     - 3.0 to 3.4 ns
+     - 3.07 to 3.22 ns
+   * - peak lane inputs (clk_div4)
+     - 3.0 to 3.4 ns
+     - 3.45 to 3.58 ns
+   * - canceller registers on crossings (clk_div2)
+     - 3.0 to 3.4 ns
+     - 3.20 to 3.33 ns
+   * - input stage and hub registers on crossings (clk_core)
+     - 3.0 to 3.4 ns
+     - 3.23 to 3.63 ns
+
+At these arrivals the worst crossing, ``u_part0`` to lane 0, keeps 0.012 ns of its 0.5 ns skew
+limit at the slow corner; every crossing's skew at the fast corner is about half as large.
+
 At the slow corner the 512x32 SRAM's access time is 6.61 ns at 0.1 ns clock slew and 5 fF. Of the
 8.68 ns period, the 5% derate, the scan flop's setup and the uncertainty leave about 1.0 ns for the
 read data, which is why it goes straight into a register. Its hold times at that slew are 0.92 ns
