@@ -28,7 +28,7 @@ TOP_RESULTS = $(BUILD_DIR)/corr_top/results/ihp-sg13g2/corr_top/$(FLOW_VARIANT)
 
 .PHONY: synth-corr_part floorplan-corr_part place-corr_part cts-corr_part grt-corr_part route-corr_part finish-corr_part eco-corr_part \
 	abstract-corr_part synth-corr_top floorplan-corr_top place-corr_top cts-corr_top grt-corr_top route-corr_top \
-	finish-corr_top eco-corr_top clock-report-corr_top ci-flow ci-check early check-floorplan-corr_part check-floorplan-corr_top picture-corr_part picture-corr_top clean-corr_part clean-corr_top
+	finish-corr_top eco-corr_top eco-round1-corr_top eco-round2-corr_top clock-report-corr_top ci-flow ci-check early check-floorplan-corr_part check-floorplan-corr_top picture-corr_part picture-corr_top clean-corr_part clean-corr_top
 
 # partition
 synth-corr_part:
@@ -98,14 +98,24 @@ finish-corr_top:
 # 0.05 ns, input hold at the fast corner missed at sign-off (run top-04); at 0.15 ns one round met it.
 TOP_ECO_HOLD_MARGIN ?= 0.15
 
-# two rounds: the first on placement estimates, the second on the first round's extraction
+# two rounds: the first on placement estimates, with hold; the second, closing round at the slow corner
+# alone on an extraction at sign-off's maximum RC, for setup, slew and capacitance and the late clock
+# leaves of clk_core (more than 0.15 ns after the median top sink), without hold repair
 eco-corr_top:
+	$(MAKE) eco-round1-corr_top
+	$(MAKE) eco-round2-corr_top
+
+eco-round1-corr_top:
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(TOP_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 		ECO_PARASITICS=placement ECO_SETUP_MARGIN=1.0 \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/corr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
-	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT)2 ECO_SOURCE=$(TOP_RESULTS)_eco ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-		ECO_PARASITICS=spef ECO_SETUP_MARGIN=0.9 \
+
+eco-round2-corr_top:
+	ODB=$(TOP_RESULTS)_eco/6_final.odb OUT=$(TOP_RESULTS)_eco/6_final_max_rc.spef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+		openroad -no_init -threads $(NUM_CORES) -exit $(PROJECT_DIR)/scripts/extract_max_rc.tcl
+	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT)2 ECO_SOURCE=$(TOP_RESULTS)_eco ECO_HOLD_MARGIN=none \
+		CORNERS=slow ECO_PARASITICS=max_rc ECO_SETUP_MARGIN=0.2 ECO_DESIGN_MARGIN=10 ECO_CLOCK_LATE=0.15 \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/corr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT)2 do-6_report do-gds
 
@@ -205,13 +215,28 @@ include $(PROJECT_DIR)/mk/handoff.mk
 TOP_FINAL = $(BUILD_DIR)/corr_top/results/ihp-sg13g2/corr_top/$(FLOW_VARIANT)_eco2
 
 .PHONY: signoff layouts handoff abstract-corr_top
+# Each step after the flow's own is redone only when its source is newer, so that make handoff after
+# make signoff reuses the layouts; the flow's steps follow their own prerequisites.
 layouts:
 	$(MAKE) --no-print-directory finish-corr_part
-	$(MAKE) --no-print-directory eco-corr_part
-	$(MAKE) --no-print-directory abstract-corr_part
-	$(MAKE) --no-print-directory part-antenna-lef
+	$(MAKE) --no-print-directory $(PART_ANTENNA_LEF)
 	$(MAKE) --no-print-directory finish-corr_top
-	$(MAKE) --no-print-directory eco-corr_top
+	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds
+
+$(PART_VIEWS)/6_final.gds: $(PART_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory eco-corr_part
+
+$(PART_VIEWS)/corr_part_slow.lib: $(PART_VIEWS)/6_final.gds
+	$(MAKE) --no-print-directory abstract-corr_part
+
+$(PART_ANTENNA_LEF): $(PART_VIEWS)/corr_part_slow.lib
+	$(MAKE) --no-print-directory part-antenna-lef
+
+$(TOP_RESULTS)_eco/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory eco-round1-corr_top
+
+$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)_eco/6_final.gds
+	$(MAKE) --no-print-directory eco-round2-corr_top
 
 signoff: layouts
 	cd $(PROJECT_DIR); status=0; \

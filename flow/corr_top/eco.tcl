@@ -8,8 +8,20 @@ read_db $source/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-read_spef $source/6_final.spef
 set_dont_use $::env(DONT_USE_CELLS)
+if {$::env(ECO_PARASITICS) eq "max_rc"} {
+    # The closing round runs with the slow corner alone, so that no divided clock takes a mixed
+    # latency, and reads the layout as sign-off does at that corner: the extraction rules' values
+    # with every capacitance 12% up (sign-off's maximum RC), extracted in a session of its own
+    # (scripts/extract_max_rc.tcl). The flow's nominal extraction read the canceller's path 0.70 ns
+    # shorter than sign-off (run top-08).
+    if {[llength $::env(CORNERS)] != 1} {
+        utl::error FLW 966 "ECO: the closing round needs one corner, CORNERS is $::env(CORNERS)"
+    }
+    read_spef $source/6_final_max_rc.spef
+} else {
+    read_spef $source/6_final.spef
+}
 
 set block [ord::get_db_block]
 set masters [dict create]
@@ -35,7 +47,9 @@ unset_case_analysis [get_ports test_mode]
 if {$::env(ECO_PARASITICS) eq "placement"} {
     estimate_parasitics -placement
 }
-repair_design -slew_margin 30 -cap_margin 30
+# The closing round reads sign-off's maximum RC already and keeps a smaller margin (ECO_DESIGN_MARGIN).
+set design_margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 30}]
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 set_case_analysis 0 [get_ports test_mode]
 
 # Setup is repaired here, since the flow leaves out its repairs after global routing. The canceller's
@@ -43,7 +57,25 @@ set_case_analysis 0 [get_ports test_mode]
 # routing than on placement estimates, and sign-off's maximum RC adds 0.7 ns to the flow's nominal
 # extraction on it (run top-08), hence the margins.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# The closing round, with the slow corner alone, leaves hold as the first round repaired it; its
+# changes speed up long paths and move a few late clock leaves earlier, which sign-off judges.
+if {$::env(ECO_HOLD_MARGIN) ne "none"} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+if {$::env(ECO_PARASITICS) eq "max_rc"} {
+    source $::env(LEVEL_DIR)/long_wires.tcl
+    ::split_long_wires sg13g2_buf_16 600.0 50 $::env(ECO_SETUP_MARGIN)
+}
+puts "after the repairs"
+report_worst_slack -max -digits 3
+
+# late clock leaves of clk_core move to an earlier tap of their tree (closing round only)
+if {[info exists ::env(ECO_CLOCK_LATE)] && $::env(ECO_CLOCK_LATE) ne ""} {
+    source $::env(LEVEL_DIR)/clock_leaves.tcl
+    set clock_nets [::fix_late_leaves $::env(ECO_CLOCK_LATE) 0.05 800.0]
+} else {
+    set clock_nets {}
+}
 
 # In shift mode presetn is a tester input timed against pclk, and its shortest path, into the reset
 # pins of the pclk reset synchronizer, missed removal by 0.047 ns at the fast corner in run top-04.
@@ -121,6 +153,9 @@ foreach inst $changed {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         dict set touched [$net getName] $net
     }
+}
+foreach net $clock_nets {
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     set wire [$net getWire]
