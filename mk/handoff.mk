@@ -12,7 +12,7 @@ HANDOFF_SESSIONS = func_slow func_fast shift_slow shift_fast
 .PHONY: handoff-views handoff-readback
 
 handoff-views:
-	$(MAKE) --no-print-directory part-antenna-lef
+	$(MAKE) --no-print-directory $(PART_ANTENNA_LEF)
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	set -e; for level in corr_part corr_top; do \

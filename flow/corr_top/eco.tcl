@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(COMMON_DIR)/helpers.tcl
 
-# routed partition and its extracted parasitics
+# routed top and its extracted parasitics
 set source $::env(ECO_SOURCE)
 read_db $source/6_final.odb
 set ::clock_tree_built 1
@@ -40,16 +40,19 @@ global_route -start_incremental
 # test_mode is held low for timing, and the resizer then leaves the nets behind it alone, though their
 # slew and capacitance count in every mode. It is released for the electrical repair only. The margins
 # cover sign-off's max RC, 12% above the flow's extraction.
-# The first round's new nets have no extracted parasitics, so its repairs read placement estimates for
-# all. The second round repairs on the first round's extraction, where the estimates missed routed
-# detours (run top-08: the canceller's path read 1.15 ns longer after routing).
+# The first round's repairs read placement estimates for all nets; the closing rounds read the previous
+# round's extraction at maximum RC, where the estimates missed routed detours (run top-08: the
+# canceller's path read 1.15 ns longer after routing).
 unset_case_analysis [get_ports test_mode]
 if {$::env(ECO_PARASITICS) eq "placement"} {
     estimate_parasitics -placement
+    repair_design -slew_margin 30 -cap_margin 30
+} else {
+    # The closing round reads sign-off's maximum RC, where repair_design's new nets would have no
+    # parasitics; it sizes drivers up instead, at the Liberty limits themselves (closing.tcl).
+    source $::env(LEVEL_DIR)/closing.tcl
+    ::fix_electrical
 }
-# The closing round reads sign-off's maximum RC already and keeps a smaller margin (ECO_DESIGN_MARGIN).
-set design_margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 30}]
-repair_design -slew_margin $design_margin -cap_margin $design_margin
 set_case_analysis 0 [get_ports test_mode]
 
 # Setup is repaired here, since the flow leaves out its repairs after global routing. The canceller's
@@ -58,24 +61,15 @@ set_case_analysis 0 [get_ports test_mode]
 # extraction on it (run top-08), hence the margins.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 # The closing round, with the slow corner alone, leaves hold as the first round repaired it; its
-# changes speed up long paths and move a few late clock leaves earlier, which sign-off judges.
+# changes speed up long paths, and sign-off judges hold on the result.
 if {$::env(ECO_HOLD_MARGIN) ne "none"} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 if {$::env(ECO_PARASITICS) eq "max_rc"} {
-    source $::env(LEVEL_DIR)/long_wires.tcl
     ::split_long_wires sg13g2_buf_16 600.0 50 $::env(ECO_SETUP_MARGIN)
 }
 puts "after the repairs"
 report_worst_slack -max -digits 3
-
-# late clock leaves of clk_core move to an earlier tap of their tree (closing round only)
-if {[info exists ::env(ECO_CLOCK_LATE)] && $::env(ECO_CLOCK_LATE) ne ""} {
-    source $::env(LEVEL_DIR)/clock_leaves.tcl
-    set clock_nets [::fix_late_leaves $::env(ECO_CLOCK_LATE) 0.05 800.0]
-} else {
-    set clock_nets {}
-}
 
 # In shift mode presetn is a tester input timed against pclk, and its shortest path, into the reset
 # pins of the pclk reset synchronizer, missed removal by 0.047 ns at the fast corner in run top-04.
@@ -153,9 +147,6 @@ foreach inst $changed {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         dict set touched [$net getName] $net
     }
-}
-foreach net $clock_nets {
-    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     set wire [$net getWire]
