@@ -59,7 +59,15 @@ set_case_analysis 0 [get_ports test_mode]
 # residual path, a 16x12 complex product in one clk_div2 cycle, read 1.15 ns longer after global
 # routing than on placement estimates, and sign-off's maximum RC adds 0.7 ns to the flow's nominal
 # extraction on it (run top-08), hence the margins.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+if {$::env(ECO_PARASITICS) eq "max_rc"} {
+    # Sizing and pin swaps only: a buffer's or clone's new net would have no parasitics here, and
+    # buffering stopped the second closing round on a net whose global route it could not rebuild
+    # (RSZ-0074). The first closing round had made no other move (run top-09).
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
+} else {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+}
 # The closing round, with the slow corner alone, leaves hold as the first round repaired it; its
 # changes speed up long paths, and sign-off judges hold on the result.
 if {$::env(ECO_HOLD_MARGIN) ne "none"} {
