@@ -28,7 +28,7 @@ TOP_RESULTS = $(BUILD_DIR)/corr_top/results/ihp-sg13g2/corr_top/$(FLOW_VARIANT)
 
 .PHONY: synth-corr_part floorplan-corr_part place-corr_part cts-corr_part grt-corr_part route-corr_part finish-corr_part eco-corr_part \
 	abstract-corr_part synth-corr_top floorplan-corr_top place-corr_top cts-corr_top grt-corr_top route-corr_top \
-	finish-corr_top eco-corr_top eco-round1-corr_top eco-round2-corr_top eco-round3-corr_top clock-report-corr_top ci-flow ci-check early check-floorplan-corr_part check-floorplan-corr_top picture-corr_part picture-corr_top clean-corr_part clean-corr_top
+	finish-corr_top eco-corr_top eco-round1-corr_top eco-round2-corr_top eco-round3-corr_top eco-round4-corr_top clock-report-corr_top ci-flow ci-check early check-floorplan-corr_part check-floorplan-corr_top picture-corr_part picture-corr_top clean-corr_part clean-corr_top
 
 # partition
 synth-corr_part:
@@ -104,6 +104,7 @@ eco-corr_top:
 	$(MAKE) eco-round1-corr_top
 	$(MAKE) eco-round2-corr_top
 	$(MAKE) eco-round3-corr_top
+	$(MAKE) eco-round4-corr_top
 
 eco-round1-corr_top:
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(TOP_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
@@ -121,13 +122,17 @@ define closing_round
 	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_$(2) do-6_report do-gds
 endef
 
-# The closing round runs twice: the cells that the first resizes move, their nets are rerouted, and
-# sign-off read the canceller's path 0.64 ns slower than the round's own timing did (run top-09).
+# The closing round runs three times: the cells that a round resizes move, their nets are rerouted,
+# and sign-off read the canceller's path slower than the round's own timing did (run top-09: 0.64 ns
+# after the first with 233 nets rerouted, 0.15 ns after the second with 21).
 eco-round2-corr_top:
 	$(call closing_round,eco,eco2)
 
 eco-round3-corr_top:
 	$(call closing_round,eco2,eco3)
+
+eco-round4-corr_top:
+	$(call closing_round,eco3,eco4)
 
 # a copy of the partition's abstract with the gate area behind each input pin and the driver's diffusion
 # area on each output pin, which the top reads, so that its antenna repair sees the partition's gates
@@ -222,7 +227,7 @@ include $(PROJECT_DIR)/mk/handoff.mk
 
 # every level from the RTL to GDS, ECOs and views included, then the sign-off command on each level
 # and the project's own scripts; each step runs, and the target fails when any of them does
-TOP_FINAL = $(BUILD_DIR)/corr_top/results/ihp-sg13g2/corr_top/$(FLOW_VARIANT)_eco3
+TOP_FINAL = $(BUILD_DIR)/corr_top/results/ihp-sg13g2/corr_top/$(FLOW_VARIANT)_eco4
 
 .PHONY: signoff layouts handoff abstract-corr_top
 # Each step after the flow's own is redone only when its source is newer, so that make handoff after
@@ -248,8 +253,11 @@ $(TOP_RESULTS)_eco/6_final.gds: $(TOP_RESULTS)/6_final.odb
 $(TOP_RESULTS)_eco2/6_final.gds: $(TOP_RESULTS)_eco/6_final.gds
 	$(MAKE) --no-print-directory eco-round2-corr_top
 
-$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)_eco2/6_final.gds
+$(TOP_RESULTS)_eco3/6_final.gds: $(TOP_RESULTS)_eco2/6_final.gds
 	$(MAKE) --no-print-directory eco-round3-corr_top
+
+$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)_eco3/6_final.gds
+	$(MAKE) --no-print-directory eco-round4-corr_top
 
 signoff: layouts
 	cd $(PROJECT_DIR); status=0; \
@@ -264,9 +272,9 @@ signoff: layouts
 
 # the top's abstract for chip integration, one corner per session
 abstract-corr_top:
-	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco3 ABSTRACT_SOURCE=6_final CORNERS=fast do-generate_abstract
-	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco3 ABSTRACT_SOURCE=6_final CORNERS=typ do-generate_abstract
-	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco3 ABSTRACT_SOURCE=6_final CORNERS=slow do-generate_abstract
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco4 ABSTRACT_SOURCE=6_final CORNERS=fast do-generate_abstract
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco4 ABSTRACT_SOURCE=6_final CORNERS=typ do-generate_abstract
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco4 ABSTRACT_SOURCE=6_final CORNERS=slow do-generate_abstract
 
 # hand-off views of both levels, their constraints and the crossing report of the flat timing at
 # both corners, then the read-back of the top's views against its sign-off figures
