@@ -28,7 +28,7 @@ TOP_RESULTS = $(BUILD_DIR)/corr_top/results/ihp-sg13g2/corr_top/$(FLOW_VARIANT)
 
 .PHONY: synth-corr_part floorplan-corr_part place-corr_part cts-corr_part grt-corr_part route-corr_part finish-corr_part eco-corr_part \
 	abstract-corr_part synth-corr_top floorplan-corr_top place-corr_top cts-corr_top grt-corr_top route-corr_top \
-	finish-corr_top eco-corr_top eco-round1-corr_top eco-round2-corr_top eco-round3-corr_top eco-round4-corr_top clock-report-corr_top ci-flow ci-check early check-floorplan-corr_part check-floorplan-corr_top picture-corr_part picture-corr_top clean-corr_part clean-corr_top
+	finish-corr_top eco-corr_top eco-round1-corr_top eco-round2-corr_top eco-round3-corr_top eco-round4-corr_top eco-round5-corr_top clock-report-corr_top ci-flow ci-check early check-floorplan-corr_part check-floorplan-corr_top picture-corr_part picture-corr_top clean-corr_part clean-corr_top
 
 # partition
 synth-corr_part:
@@ -105,6 +105,7 @@ eco-corr_top:
 	$(MAKE) eco-round2-corr_top
 	$(MAKE) eco-round3-corr_top
 	$(MAKE) eco-round4-corr_top
+	$(MAKE) eco-round5-corr_top
 
 eco-round1-corr_top:
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(TOP_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
@@ -117,7 +118,7 @@ define closing_round
 	ODB=$(TOP_RESULTS)_$(1)/6_final.odb OUT=$(TOP_RESULTS)_$(1)/6_final_max_rc.spef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		openroad -no_init -threads $(NUM_CORES) -exit $(PROJECT_DIR)/scripts/extract_max_rc.tcl
 	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_$(2) ECO_SOURCE=$(TOP_RESULTS)_$(1) ECO_HOLD_MARGIN=none \
-		CORNERS=slow ECO_PARASITICS=max_rc ECO_SETUP_MARGIN=0.5 \
+		CORNERS=slow ECO_PARASITICS=max_rc ECO_SETUP_MARGIN=0.5 ECO_ISOLATE=$(3) \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/corr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_$(2) do-6_report do-gds
 endef
@@ -133,6 +134,12 @@ eco-round3-corr_top:
 
 eco-round4-corr_top:
 	$(call closing_round,eco3,eco4)
+
+# The fourth closing round also isolates weak drivers of long nets on the paths still short of the
+# margin (closing.tcl): after the third, sign-off read the canceller's path at -0.205 ns, against
+# +0.149 ns in the round's own timing, with an xnor2_1 taking 0.88 ns on a 78 fF net.
+eco-round5-corr_top:
+	$(call closing_round,eco4,eco5,1)
 
 # a copy of the partition's abstract with the gate area behind each input pin and the driver's diffusion
 # area on each output pin, which the top reads, so that its antenna repair sees the partition's gates
@@ -227,7 +234,7 @@ include $(PROJECT_DIR)/mk/handoff.mk
 
 # every level from the RTL to GDS, ECOs and views included, then the sign-off command on each level
 # and the project's own scripts; each step runs, and the target fails when any of them does
-TOP_FINAL = $(BUILD_DIR)/corr_top/results/ihp-sg13g2/corr_top/$(FLOW_VARIANT)_eco4
+TOP_FINAL = $(BUILD_DIR)/corr_top/results/ihp-sg13g2/corr_top/$(FLOW_VARIANT)_eco5
 
 .PHONY: signoff layouts handoff abstract-corr_top
 # Each step after the flow's own is redone only when its source is newer, so that make handoff after
@@ -256,8 +263,11 @@ $(TOP_RESULTS)_eco2/6_final.gds: $(TOP_RESULTS)_eco/6_final.gds
 $(TOP_RESULTS)_eco3/6_final.gds: $(TOP_RESULTS)_eco2/6_final.gds
 	$(MAKE) --no-print-directory eco-round3-corr_top
 
-$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)_eco3/6_final.gds
+$(TOP_RESULTS)_eco4/6_final.gds: $(TOP_RESULTS)_eco3/6_final.gds
 	$(MAKE) --no-print-directory eco-round4-corr_top
+
+$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)_eco4/6_final.gds
+	$(MAKE) --no-print-directory eco-round5-corr_top
 
 signoff: layouts
 	cd $(PROJECT_DIR); status=0; \
@@ -272,9 +282,9 @@ signoff: layouts
 
 # the top's abstract for chip integration, one corner per session
 abstract-corr_top:
-	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco4 ABSTRACT_SOURCE=6_final CORNERS=fast do-generate_abstract
-	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco4 ABSTRACT_SOURCE=6_final CORNERS=typ do-generate_abstract
-	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco4 ABSTRACT_SOURCE=6_final CORNERS=slow do-generate_abstract
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco5 ABSTRACT_SOURCE=6_final CORNERS=fast do-generate_abstract
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco5 ABSTRACT_SOURCE=6_final CORNERS=typ do-generate_abstract
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco5 ABSTRACT_SOURCE=6_final CORNERS=slow do-generate_abstract
 
 # hand-off views of both levels, their constraints and the crossing report of the flat timing at
 # both corners, then the read-back of the top's views against its sign-off figures

@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/corr_top/results/ihp-sg13g2/corr_top/base/1_2_yosys.v"
-odb = "build/corr_top/results/ihp-sg13g2/corr_top/base_eco4/6_final.odb"
-gds = "build/corr_top/results/ihp-sg13g2/corr_top/base_eco4/6_final.gds"
+odb = "build/corr_top/results/ihp-sg13g2/corr_top/base_eco5/6_final.odb"
+gds = "build/corr_top/results/ihp-sg13g2/corr_top/base_eco5/6_final.gds"
 
 [[mode]]
 name = "func"

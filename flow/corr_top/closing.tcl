@@ -151,3 +151,50 @@ proc ::fix_electrical {} {
     set left [dict size [::electrical_violators]]
     utl::info FLW 980 "ECO: $count changes for slew and capacitance, $left nets over the limits left"
 }
+
+# Weak drivers of long nets on paths that still miss the margin: a gate with no larger size (an
+# xnor2_1, say) driving 78 fF took 0.88 ns on the canceller's path after three closing rounds (run
+# top-09), and sizing had nothing left to do there. Each output on those paths whose driver has no
+# larger size and whose net reaches more than min_span um from it gets a sg13g2_buf_4 beside the
+# driver, which then drives only the buffer.
+set ::isolate_index 0
+
+proc ::isolate_weak_drivers {slack_max {min_span 100.0} {count 20}} {
+    set block [ord::get_db_block]
+    set done [dict create]
+    foreach end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -slack_max $slack_max] {
+        # the path's pins from its start; the data path begins after the launching clock pin
+        set pins [lreverse [[$end path] pins]]
+        set first 0
+        for {set i 0} {$i < [llength $pins]} {incr i} {
+            if {[regexp {/(CLK|A_CLK|B_CLK|GATE)$} [get_full_name [lindex $pins $i]]]} {
+                set first [expr {$i + 1}]
+                break
+            }
+        }
+        foreach pin [lrange $pins $first end] {
+            set name [get_full_name $pin]
+            if {[dict exists $done $name] || [string first / $name] < 0} continue
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [$block findInst [file dirname $name]]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [::larger_master $master] ne ""} continue
+            set net [get_nets -of_objects $pin]
+            lassign [::pin_point $pin] x y
+            set span 0
+            foreach load [get_pins -of_objects $net -filter "direction==input"] {
+                lassign [::pin_point $load] lx ly
+                set span [expr {max($span, abs($lx - $x) + abs($ly - $y))}]
+            }
+            if {$span <= [::dbu $min_span]} continue
+            dict set done $name 1
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+                -location [list [::microns $x] [::microns $y]] \
+                -buffer_name isolate_[incr ::isolate_index] -net_name isolate_net_$::isolate_index
+            utl::info FLW 981 [format "ECO: a sg13g2_buf_4 after %s (%s), whose net reaches %.0f um" \
+                $name $master [::microns $span]]
+        }
+    }
+    utl::info FLW 982 "ECO: [dict size $done] weak drivers isolated"
+}

@@ -75,6 +75,9 @@ if {$::env(ECO_HOLD_MARGIN) ne "none"} {
 }
 if {$::env(ECO_PARASITICS) eq "max_rc"} {
     ::split_long_wires sg13g2_buf_16 600.0 50 $::env(ECO_SETUP_MARGIN)
+    if {[info exists ::env(ECO_ISOLATE)] && $::env(ECO_ISOLATE) eq "1"} {
+        ::isolate_weak_drivers $::env(ECO_SETUP_MARGIN)
+    }
 }
 puts "after the repairs"
 report_worst_slack -max -digits 3
