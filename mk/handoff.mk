@@ -21,7 +21,7 @@ handoff-views:
 		for corner in slow typ fast; do cp $$from/$${level}_$$corner.lib $(HANDOFF)/; done; \
 	done
 	cp $(PART_ANTENNA_LEF) $(HANDOFF)/corr_part.lef
-	$(PYTHON) $(PROJECT_DIR)/scripts/part_antenna_lef.py $(TOP_FINAL)/corr_top.lef $(TOP_FINAL)/6_final.def \
+	$(PYTHON) $(PROJECT_DIR)/scripts/part_antenna_lef.py --keep-topmetal1 $(TOP_FINAL)/corr_top.lef $(TOP_FINAL)/6_final.def \
 		$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(HANDOFF)/corr_top.lef
 	set -e; for corner in slow fast; do cp $(OWNCHECKS)/crossings_$$corner.txt $(OWNCHECKS)/crossings_$$corner.tsv $(HANDOFF)/; done
 

@@ -11,7 +11,8 @@ layout.
 The abstract also blocks TopMetal1 over the whole block, although the block routes its signals on
 Metal5 and below and has only its supply straps, which are its pins, on TopMetal1. The copy drops
 that blockage, so that the top can route over the block on TopMetal1 between the straps, and fails
-where a signal of the block's DEF is routed on TopMetal1.
+where a signal of the block's DEF is routed on TopMetal1. With --keep-topmetal1 (for the top, which
+routes signals on TopMetal1) the blockage stays and that check is left out.
 
 Usage: scripts/part_antenna_lef.py BLOCK.lef BLOCK.def KIT_CELLS.lef OUT.lef
 """
@@ -52,7 +53,7 @@ def cell_areas(kit_lef):
     return areas
 
 
-def block_pins(block_def, areas):
+def block_pins(block_def, areas, check_tm1=True):
     """{port: (gate_area, diff_area)} summed over the cells on each port's net inside the block."""
     text = block_def.read_text()
     components = {}
@@ -84,12 +85,12 @@ def block_pins(block_def, areas):
             pins[port.replace("\\", "")] = (gate, diff)
     if not pins:
         raise Failure(f"{block_def}: no net reaches a port")
-    if "TopMetal1" in section.group(1):
+    if check_tm1 and "TopMetal1" in section.group(1):
         raise Failure(f"{block_def}: a signal net is routed on TopMetal1")
     return pins
 
 
-def annotate(block_lef, pins):
+def annotate(block_lef, pins, drop_tm1=True):
     lines = block_lef.read_text().splitlines(keepends=True)
     out = []
     pin = direction = None
@@ -102,7 +103,7 @@ def annotate(block_lef, pins):
         elif in_obs and words[:1] == ["END"]:
             in_obs = dropping = False
         elif in_obs and words[:1] == ["LAYER"]:
-            dropping = words[1] == "TopMetal1"
+            dropping = drop_tm1 and words[1] == "TopMetal1"
         if dropping:
             continue
         if words[:1] == ["PIN"]:
@@ -129,15 +130,19 @@ def annotate(block_lef, pins):
 
 
 def main():
-    if len(sys.argv) != 5:
+    args = sys.argv[1:]
+    keep_tm1 = "--keep-topmetal1" in args
+    args = [a for a in args if a != "--keep-topmetal1"]
+    if len(args) != 4:
         print(__doc__)
         return 2
-    block_lef, block_def, kit_lef, out = map(Path, sys.argv[1:])
+    block_lef, block_def, kit_lef, out = map(Path, args)
     try:
         for path in (block_lef, block_def, kit_lef):
             if not path.is_file():
                 raise Failure(f"missing {path}")
-        text, annotated = annotate(block_lef, block_pins(block_def, cell_areas(kit_lef)))
+        text, annotated = annotate(block_lef, block_pins(block_def, cell_areas(kit_lef), not keep_tm1),
+                                   not keep_tm1)
     except Failure as failure:
         print(f"PART ANTENNA LEF FAIL: {failure}")
         return 1
