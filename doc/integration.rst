@@ -292,7 +292,7 @@ from it.
 
 The specification's static IR-drop limit of 3% per rail is shared between the block's levels,
 because their drops add. The partitions and the top each have 1.5%, measured from their own supply
-pins with an ideal supply. The partition measures 0.029% (run part-08). The top measured 0.103% on its previous outline (run top-05) and is not yet measured on the present one. The drop of the
+pins with an ideal supply. The partition measures 0.029% (run part-08). The top measures 0.042% (0.50 mV) on the present outline (run top-09; 0.103% on the previous outline, run top-05). The drop of the
 chip grid up to the block's TopMetal2 pins is outside these figures.
 
 Antenna areas at the ports
@@ -390,8 +390,11 @@ inside the block and are not brought out.
 Open items
 ----------
 
-The top is routed on the present outline but not yet signed off (run top-08). Its column and band
-utilization, cells as placed, static IR drop and clock latencies are not yet measured there, and
-the hand-off views have been built only from the previous outline's layouts.
+Both levels give SIGNOFF PASS on the present outline (runs part-08 and top-09). Open:
 
-The design review's cases R10 and R12 stay open until the routed top is measured.
+- The clk_core domain skew is 0.878 ns at the slow corner against the specification's 0.6 ns
+  (``u_hub.reg_valid[2]`` at 3.878 ns against an SRAM clock pin of ``u_part0`` at 3.000 ns; 0.459
+  ns at the fast corner). The sign-off command does not measure it; the project's flat clock-skew
+  script does, and fails. Every crossing keeps its 0.5 ns skew limit (at most 0.483 ns).
+- The clk_div4 lane registers land at 3.45 to 3.58 ns, above the plan's band of 3.2 plus or minus
+  0.2 ns; the specification gives the bands reached and the margins they leave.

@@ -459,11 +459,15 @@ domain against 0.6 ns, and 3.45 ns of insertion delay against 5.1 ns. The same l
 fast corner, where every delay is about half as long. SRAM clock pins can lead their flops by up
 to 0.2 ns, which helps the read path and the hold at the SRAM inputs.
 
-The top's tree on the 2.50:1 outline does not reach every band (run top-08, first ECO round, slow
-corner, routed). The crossing registers land as in the table below, so the crossing skew is at
-most 0.488 ns against 0.5 ns, with positive setup and hold slack at both corners. The hub register
-``u_hub.reg_valid[2]`` lands at 3.87 ns, which takes the clk_core domain skew to 0.875 ns against
-0.6 ns, and is an open miss. The divider flops are clocked at about 0.5 ns in place of 1.0 ns.
+The top's tree on the 2.50:1 outline does not reach every band (run top-09, the signed layout,
+slow corner, routed, without derate; ``make signoff-scripts``). The crossing registers land as in
+the table below, so the crossing skew is at most 0.483 ns against 0.5 ns, with positive setup and
+hold slack at both corners. The hub register ``u_hub.reg_valid[2]``, placed beside ``u_part2`` and
+fed at the end of three trunk repeaters, lands at 3.878 ns, and the earliest clk_core sink is an
+SRAM clock pin of ``u_part0`` at 3.000 ns, so the clk_core domain skew is 0.878 ns against 0.6 ns at
+the slow corner (0.459 ns at the fast corner): an open miss. Without that register the latest
+clk_core sinks are the host-sample registers of the input stage at 3.636 ns, still 0.036 ns over.
+The divider flops are clocked at about 0.5 ns in place of 1.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -473,19 +477,20 @@ most 0.488 ns against 0.5 ns, with positive setup and hold slack at both corners
      - reached
    * - partition ``dump_`` launch registers (clk_core)
      - 3.0 to 3.4 ns
-     - 3.07 to 3.22 ns
+     - 3.07 to 3.23 ns
    * - peak lane inputs (clk_div4)
      - 3.0 to 3.4 ns
      - 3.45 to 3.58 ns
    * - canceller registers on crossings (clk_div2)
      - 3.0 to 3.4 ns
-     - 3.20 to 3.33 ns
+     - 3.19 to 3.32 ns
    * - input stage and hub registers on crossings (clk_core)
      - 3.0 to 3.4 ns
-     - 3.23 to 3.63 ns
+     - 3.24 to 3.64 ns
 
-At these arrivals the worst crossing, ``u_part0`` to lane 0, keeps 0.012 ns of its 0.5 ns skew
-limit at the slow corner; every crossing's skew at the fast corner is about half as large.
+At these arrivals the worst crossing, ``u_part0`` to lane 0, keeps 0.017 ns of its 0.5 ns skew
+limit at the slow corner; every crossing's skew at the fast corner is about half as large (at most
+0.296 ns).
 
 At the slow corner the 512x32 SRAM's access time is 6.61 ns at 0.1 ns clock slew and 5 fF. Of the
 8.68 ns period, the 5% derate, the scan flop's setup and the uncertainty leave about 1.0 ns for the
@@ -828,7 +833,7 @@ supply.
      - its TopMetal1 pins
    * - top
      - 1.5%
-     - not yet measured on this outline (0.103%, 1.24 mV, in run top-05)
+     - 0.042% (0.50 mV), run top-09 (0.103% on the previous outline, run top-05)
      - its TopMetal2 pins
 
 Sizes
@@ -864,11 +869,11 @@ cells, as utilization does.
      - top-05
    * - top, this outline
      - 13,000
-     - not yet measured on the routed layout
-     -
-     -
-     -
-     - top-08
+     - 31,407
+     - 2,576
+     - 345, 804
+     - 451,550 um2
+     - top-09
 
 Sequential cells include the clock gates and lockup latches. For top-05 the sign-off command counts
 25,549 logic cells and 2,540 registers.

@@ -191,6 +191,17 @@ the macros leave free.
      - 0
      - 0 (sign-off drc)
      - 450,938 um2 (sign-off)
+   * - `top-09 <top-09.rst>`_
+     - 2026-12-26
+     - 4579a5d, flow of commit 2e0364a
+     - GDS, ECO in five rounds (four closing rounds at maximum RC), whole sign-off: SIGNOFF PASS
+       (30 checks), figures recorded; release bars of both levels
+     - +0.151 (sign-off)
+     - 0
+     - +0.028 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 451,550 um2 (sign-off)
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,
 for example ``make picture-corr_part PICTURE_STAGE=3_place PICTURE=$PWD/runs/images/part-06_placed.png``.
