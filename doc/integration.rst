@@ -79,24 +79,24 @@ is missing or a reader refuses it or warns, when a loaded net has no parasitics,
 endpoint other than the forwarded clock's port is unconstrained. ``make handoff`` also fails when
 that report was made on another top database or partition Liberty.
 
-.. list-table:: Read-back of the layouts of runs top-05 and part-07
+.. list-table:: Read-back of the layouts of runs top-09 and part-08 (make handoff-readback)
    :header-rows: 1
 
    * - mode, corner
      - setup slack, read-back (sign-off)
      - hold slack, read-back (sign-off)
    * - func, slow
-     - 0.760 ns (0.760 ns)
-     - 0.235 ns (0.235 ns)
+     - 0.151 ns (0.151 ns)
+     - 0.389 ns (0.389 ns)
    * - func, fast
-     - 2.727 ns (2.716 ns)
-     - 0.072 ns (0.072 ns)
+     - 2.658 ns (2.657 ns)
+     - 0.085 ns (0.086 ns)
    * - shift, slow
-     - 14.537 ns (14.537 ns)
-     - 0.212 ns (0.212 ns)
+     - 15.018 ns (15.018 ns)
+     - 0.136 ns (0.136 ns)
    * - shift, fast
-     - 17.019 ns (17.019 ns)
-     - 0.037 ns (0.053 ns)
+     - 17.241 ns (17.241 ns)
+     - 0.028 ns (0.028 ns)
 
 Hand-off constraints
 --------------------
@@ -110,44 +110,44 @@ same register as ``-reference_pin``. A timer then takes that register's own cloc
 every corner, so the budgets follow the tree at the fast corner as well. The report bus is timed
 against ``rpt_clk``, the generated clock on its port, and needs no latency term.
 
-.. list-table:: Latency terms on the layouts of runs top-05 and part-07, slow corner
+.. list-table:: Latency terms on the layouts of runs top-09 and part-08, slow corner
    :header-rows: 1
 
    * - level, mode
      - clock
-     - mean arrival
-     - reference register (its arrival)
+     - mean arrival at the level's port registers (sign-off)
+     - reference register
    * - ``corr_top``, func
      - ``clk_core``
-     - 3.317 ns
-     - ``u_input.sample_count[13]`` (3.308 ns)
+     - 3.398 ns
+     - ``u_input.xing_rx_i[1]``
    * - ``corr_top``, func and shift
      - ``pclk``
-     - 3.338 ns
-     - ``u_apb.request`` (3.339 ns)
+     - 3.110 ns
+     - ``u_apb.address[12]``
    * - ``corr_top``, shift
      - ``clk_core``
-     - 3.303 ns
-     - ``u_peak.u_lane2.square2[19]`` (3.302 ns)
+     - 3.450 ns
+     - ``u_peak.u_lane2.peak_valid[2]``
    * - ``corr_part``, func and shift
      - ``clk_core``
-     - 1.354 ns
-     - ``u_buf1.hold_i[56]`` (1.354 ns)
+     - 1.345 ns
+     - ``u_acc_b1i.sum[5]``
 
 The partition keeps 4.3 ns of every boundary path for the top, about half of the clk_core period,
 because the top owns the launch or capture register and the route down the west column. The
 residual inputs are timed against a virtual ``clk_div2`` and the dump outputs against a virtual
 ``clk_div4``, and both virtual clocks take the partition's mean ``clk_core`` arrival as their
 latency, because the top clocks its divided-domain registers at the same time as the partition's
-own registers. That latency is a fixed figure in the hand-off constraints, 1.354 ns on part-07,
+own registers. That latency is a fixed figure in the hand-off constraints, 1.345 ns on part-08,
 and holds at the slow corner only. The mean at the fast corner is 0.595 ns, and a timer that
 checks the partition alone at the fast corner must set that figure instead. The read-back of the
 top is not affected, because the top times the partition by its Liberty.
 
-The reference registers are chosen at the slow corner. At the fast corner the ``clk_core``
-registers of top-05 arrive 11 ps (func) and 16 ps (shift) ahead of that corner's mean, and the
-``pclk`` register within 1 ps, so the read-back's fast-corner figures differ from the sign-off
-command's by up to 0.016 ns.
+The reference registers are chosen at the slow corner. A register's arrival at the fast corner
+differs a little from that corner's mean, so the read-back's fast-corner figures may differ from
+the sign-off command's; on the layouts of run top-09 they differ by at most 0.001 ns (0.016 ns on
+the previous outline, run top-05).
 
 Pins and edges
 --------------
@@ -305,7 +305,8 @@ behind the pin, and ``ANTENNADIFFAREA`` on each output pin, the diffusion area o
 
 The top's abstract as the flow writes it (``corr_top.lef``) carries no antenna values, so a chip
 router that reads it cannot count the gates behind the block's inputs. The same script, run on
-the top's abstract and final DEF, gives them. On the routed top of run top-05 they were:
+the top's abstract and final DEF, gives them (``make handoff``, with the top's TopMetal1 blockage
+kept, since the top routes signals on TopMetal1). On the signed top of run top-09 they are:
 
 .. list-table::
    :header-rows: 1
@@ -313,20 +314,20 @@ the top's abstract and final DEF, gives them. On the routed top of run top-05 th
    * - ports
      - gate area (um2)
      - diffusion area (um2)
-   * - ``fe_*``, ``apb_psel``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``scan_en``
      - 0.1092
      -
-   * - ``apb_penable``, ``presetn``, ``scan_en``
+   * - ``fe_*``
+     - 0.1092 to 0.1807
+     -
+   * - ``presetn``, ``rst_n``
      - 0.1807
      -
-   * - ``rst_n``
+   * - ``test_mode``
      - 0.7254
      -
    * - ``scan_in``
-     - 0.1092 to 0.7254
-     -
-   * - ``test_mode``
-     - 1.04
+     - 0.1092 to 1.4508
      -
    * - ``clk_core``, ``pclk``
      - 1.4508
@@ -339,9 +340,7 @@ the top's abstract and final DEF, gives them. On the routed top of run top-05 th
      - 1.4136
    * - ``scan_out``
      -
-     - 0.7068 to 2.8272
-
-The figures above are those of the previous outline (run top-05); the top's ports keep their names and sides on the present outline, and its abstract is annotated by the same script in ``make handoff``.
+     - 0.7086 to 2.8272
 
 Scan
 ----

@@ -164,3 +164,19 @@ Release bars
 Both runs note that the kit's extra rules were not run, since each release has over 10,000 cells.
 ``signoff/pending`` is empty. Release 1.0 is still not declared, because the clk_core domain skew
 (0.878 ns against 0.6 ns), a requirement that the sign-off command does not measure, is missed.
+
+Hand-off
+--------
+
+``make abstract-corr_top``, ``make handoff-views`` and ``make handoff-readback`` on the main build
+folder with the signed layouts (the stages of ``make handoff`` after ``make layouts``). The first
+``handoff-views`` stopped: the annotation script refused the top's DEF because the top routes
+signals on TopMetal1; with ``--keep-topmetal1`` (commit 6ea7643) it wrote every view. The read-back
+in a fresh timer, from the handed-off files alone:
+
+::
+
+   func slow   setup 0.151 (sign-off 0.151)   hold 0.389 (0.389)   READBACK PASSED
+   func fast   setup 2.658 (2.657)            hold 0.085 (0.086)   READBACK PASSED
+   shift slow  setup 15.018 (15.018)          hold 0.136 (0.136)   READBACK PASSED
+   shift fast  setup 17.241 (17.241)          hold 0.028 (0.028)   READBACK PASSED
