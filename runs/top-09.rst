@@ -6,6 +6,13 @@ The layout of run top-08 after its first ECO round (``base_eco``: routed clean, 
 limit and one over capacitance), closed by a second ECO round that reads the layout as sign-off
 does. Flow on 8 threads. The partition is that of run part-08.
 
+Provenance: this layout's synthesis, floorplan, placement and clock tree were built in run top-08
+from the scripts of their time (before commit 62b4ac9), and its global and detailed routing and
+first ECO round from the flow of commit 62b7d48; the closing rounds from the commits named below.
+A clean build of the committed flow gives the same synthesis and partition but a different top
+placement (its scan chain table differs), so the clean run of this session is the test of the
+committed flow from RTL (see ``runs/README.rst``).
+
 Why the second round of run top-08 did not serve
 ------------------------------------------------
 
