@@ -81,3 +81,22 @@ nothing: the largest ratio it reports is below the kit's 200. The figures were t
 
 The partition's clock skew figure from the sign-off command (0.230 ns) is within the
 specification's 0.6 ns.
+
+Five worst setup paths
+----------------------
+
+From the sign-off command's timing of this layout (its ``--release`` run of 2026-12-25 22:47,
+mode func, slow corner):
+
+::
+
+   +1.211  u_acc_b0q.u_sram.u_mem/A_DOUT[31] to u_acc_b0q.read_data[31]
+   +1.220  u_acc_b0q.u_sram.u_mem/A_DOUT[28] to u_acc_b0q.read_data[28]
+   +1.222  u_acc_b0q.u_sram.u_mem/A_DOUT[26] to u_acc_b0q.read_data[26]
+   +1.223  u_acc_b0q.u_sram.u_mem/A_DOUT[24] to u_acc_b0q.read_data[24]
+   +1.223  u_acc_b1q.u_sram.u_mem/A_DOUT[24] to u_acc_b1q.read_data[24]
+
+Each is an accumulator SRAM's read, which goes straight into a register: the SRAM's clock-to-output
+of 6.92 ns at the slow corner takes most of the 8.68 ns period, and the read-data register is
+clocked 0.66 ns after the SRAM through its clock gate, which the path uses. The limit is the SRAM's
+access time.
