@@ -202,6 +202,18 @@ the macros leave free.
      - 0
      - 0 (sign-off drc)
      - 451,550 um2 (sign-off)
+   * - `clean-02 <clean-02.rst>`_
+     - 2026-12-26
+     - 4579a5d, flow of commits d1b8e0d to 4a8831d (clone updated during the run)
+     - make signoff from a fresh clone, in two passes (164 minutes): partition SIGNOFF PASS, the
+       same layout as part-08; top 29 of 30 checks passed (record failed), crossing skew 0.543 ns
+       and domain skew 0.733 ns missed
+     - +0.183 (sign-off)
+     - 0
+     - +0.014 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 451,800 um2 (sign-off)
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,
 for example ``make picture-corr_part PICTURE_STAGE=3_place PICTURE=$PWD/runs/images/part-06_placed.png``.

@@ -19,11 +19,20 @@ under `u_part3` with lanes 0 and 1, the report formatter and lanes 2 and 3. The 
 **State: both levels give SIGNOFF PASS; release 1.0 is not declared.** The partition (run part-08)
 and the top on its 2.50:1 outline (run top-09, flow of commit 2e0364a, figures recorded in
 `runs/signoff.csv` by commit bf91413) pass every check of the sign-off command, and both pass its
-release bars (`signoff run --release`). One requirement is still missed: the skew within the
-clk_core domain is 0.878 ns at the slow corner against 0.6 ns (one hub register clocked at
-3.878 ns; the project's flat clock-skew script fails on it, the sign-off command does not measure
-it). Every crossing meets its 0.5 ns skew limit. A release with a requirement missed is not a
-release, so 1.0 waits for that fix.
+release bars (`signoff run --release`). Two things keep the release back:
+
+- the skew within the clk_core domain is 0.878 ns at the slow corner against 0.6 ns (one hub
+  register clocked at 3.878 ns); the project's flat clock-skew script fails on it, and the
+  sign-off command does not measure it;
+- the signed top is not what the committed flow rebuilds. Its placement and clock tree came from
+  the scripts of an earlier commit (see `runs/top-09.rst`). `make signoff` from a fresh clone
+  (run clean-02) rebuilt the partition exactly and a top that passes 29 of the sign-off command's
+  30 checks (only `record` fails, on figures of another layout), but misses the crossing skew at
+  two partition-to-lane crossings (0.543 and 0.518 ns against 0.5 ns) as well as the domain skew.
+
+Every crossing of the signed layout meets its 0.5 ns limit (at most 0.483 ns). Both misses are in
+the top's clock tree, which the next step reworks; a release with a requirement missed is not a
+release.
 
 ## Targets and measured results
 
@@ -88,8 +97,11 @@ Open:
   0.2 ns; the specification gives the bands reached and the margins they leave.
 - Stricter antenna deck on the top: 18 items at 200.2, under the 220 that the closing notes allow
   but over the kit's 200.
-- `make signoff` and `make handoff` from a clean checkout of the final commit: see
-  `runs/README.rst` for the clean run of this session and what it covered.
+- The committed flow does not rebuild the signed top: a clean `make signoff` (run clean-02, in two
+  passes with the clone updated between them) gave a top with the crossing skew missed at
+  `u_part0` to lane 0 (0.543 ns) and `u_part2` to lane 2 (0.518 ns), domain skew 0.733 ns, one
+  flat-timing hold miss of 0.011 ns in shift mode at the fast corner, and sign-off's `record`
+  failing. `make handoff` was run only on the main build of run top-09.
 - The top is over its planned cell count; the savings named in `runs/trial_synthesis.rst` are not
   taken.
 - One canceller register (`u_canceller.lms_i[27]`) rests in the `rtl` check on 20,000 random
