@@ -71,3 +71,23 @@ clone.
 
 Not covered: a clean run of a single commit from start to end (the clone was updated during the
 first pass), and ``make handoff`` from a clean checkout.
+
+Where the late lane registers come from
+---------------------------------------
+
+The clock path of the latest capture registers on the clean top (its final database, the flow's
+nominal extraction, slow corner, with the 5% late derate of the constraints), read after the run:
+
+::
+
+   u_peak.u_lane0.xing_dump_data[10]/CLK   leaf clktree_443 (buf_4, 8 sinks, at x 77) arrives 3.851 ns,
+      fed by clktree_450 (buf_16 at x 498) at 3.596 ns, behind two buf_2 trim stages after
+      clktree_488 at 2.977 ns
+   u_peak.u_lane2.xing_dump_data[20]/CLK   leaf clktree_470 arrives 3.805 ns, behind three buf_2 trim
+      stages after clktree_489 at 2.979 ns
+   u_peak.u_lane1.xing_dump_data[10]/CLK   leaf clktree_434 arrives 3.706 ns
+
+The tree script sets its trim stages and leaf positions on placement estimates; once routed, the
+leaf of lane 0 spans about 420 um from its driver to its sinks and takes 0.25 ns, and the trims
+stay in. The lanes' crossing registers are the hard case that the latency plan named; the next
+step is to place their leaves beside their sinks and trim on extracted figures.
