@@ -1,4 +1,5 @@
 source $::env(COMMON_DIR)/helpers.tcl
+source $::env(LEVEL_DIR)/clock_rc.tcl
 
 # The top's tree is built here, like the partition's, to the latency plan: the partition clock pins
 # at 1.9 ns, so that the partition registers land at 3.2 ns, the divider flops at 1.0 ns, and every
@@ -147,6 +148,10 @@ proc ::build_domain {net {skip {}}} {
     foreach sink [::clock_sinks $net] {
         set iterm [lindex $sink 2]
         if {$iterm in $skip} continue
+        # the heads of branches built before (clock generation, the partitions) still hang on the net
+        # until the root buffer takes them; grouped with registers, they left a tap whose mean arrival
+        # no trim could move, and that tap's registers took extra stages
+        if {[string match clktree_* [[$iterm getInst] getName]]} continue
         set gclk [[$iterm getInst] findITerm GCLK]
         if {$gclk ne "NULL"} {
             set sinks [::clock_sinks [$gclk getNet]]
@@ -160,7 +165,10 @@ proc ::build_domain {net {skip {}}} {
             lappend free $sink
         }
     }
-    foreach group [::split_groups $free 32] {
+    # a group spans at most 300 um, so that a register far from the rest of its domain gets a tap of
+    # its own: the hub's reg_valid[2], placed beside u_part2, landed 0.3 ns after its group's mean
+    # in a trial of this script
+    foreach group [::split_groups $free 32 [::dbu 300.0]] {
         set pad [::drive_group $::pad_master $net $group]
         dict set tap_sinks [lindex $pad 2] [lmap item $group { lindex $item 2 }]
         set pad_net [[[[lindex $pad 2] getInst] findITerm X] getNet]
@@ -177,19 +185,23 @@ set ::trunk_masters {sg13g2_buf_16 sg13g2_buf_16}
 set ::pad_master sg13g2_buf_2
 set ::repeater_master sg13g2_buf_16
 set repeater_master $::repeater_master
-set bulk_master sg13g2_dlygate4sd3_1
+set ::bulk_master sg13g2_dlygate4sd3_1
+set bulk_master $::bulk_master
 set ::trim_master sg13g2_buf_2
 set ::repeater_pitch 500.0
 set repeater_pitch $::repeater_pitch
 
-# The tree is balanced on placement estimates, and routing then adds about 0.15 ns at the slow corner
-# (run top-05: partition pins 1.86 ns estimated and 1.99 to 2.04 ns routed, clk_div2 registers 0.19 ns
-# late), so every target below is the plan's arrival less that share.
-set route_share 0.15
+# The tree is balanced on placement estimates whose clock wire values are fitted to the routed
+# layout (clock_rc.tcl), so the targets below are the plan's arrivals themselves. With the platform's
+# values, routing added 0.15 ns to 0.70 ns at the slow corner, and a fixed share of 0.15 ns left the
+# clk_div4 lanes up to 0.5 ns late (run clean-02).
+set route_share 0.0
 
-# The divider flops are clocked at about 0.7 ns rather than the plan's 1.0 ns, because clk_div4 must
-# then cross the column to the peak band and still land at 3.2 ns.
-set generation_target 0.7
+# The divider flops are clocked as early as the generation buffer gives (about 0.3 ns) rather than
+# at the plan's 1.0 ns: clk_div4 then crosses the column to the peak band, through the divider's
+# clock-to-output, the clock mux and eight trunk repeaters, and still lands at 3.2 ns. On run
+# clean-02's extraction that path took 2.9 ns from the divider's clock pin to the lane registers.
+set generation_target 0.3
 set ::branches {}
 
 set core_net [[$block findBTerm clk_core] getNet]
@@ -292,26 +304,52 @@ set root [::drive_group sg13g2_buf_16 $pclk_net [list $head]]
 [[lindex $root 2] getInst] setLocation $pclk_x $pclk_y
 set built $::clock_tree_index
 
-# Taps whose sinks come early get buffer stages ahead of their input, in three rounds, so that every
-# tap of a branch lands on its target, or on the latest tap where that is at most 0.08 ns later. A later
-# tap is left alone rather than the whole branch being delayed to it, which would move every register
-# of the domain out of the latency plan's band.
-set ::trim_delay 0.12
-proc ::trim_branch {branch} {
+# Taps whose sinks come early get stages ahead of their input, in three rounds, so that every tap of
+# a branch lands on its target, or on the latest tap where that is at most 0.08 ns later. A later tap
+# is left alone rather than the whole branch being delayed to it, which would move every register of
+# the domain out of the latency plan's band.
+# A buffer stage takes about 0.14 ns at the slow corner on the fitted clock wires, and a delay cell
+# ahead of a tap about 0.65 ns. A tap that is early by more than a delay cell first gets delay cells, so
+# that no tap carries a long string of buffer stages: 22 of them put one tap 0.67 ns past its target in
+# a trial of this script, since each stage moved when they were legalized. The stages are legalized
+# before each round measures, so that a round sees where the previous one's stages were placed.
+set ::trim_delay 0.14
+set ::coarse_delay 0.65
+proc ::trim_round {branch round} {
     set target [dict get $::branches $branch target]
+    set arrivals [::branch_arrivals $branch]
+    if {$round == 0} {
+        dict set ::branches $branch goal [expr {min([tcl::mathfunc::max $target {*}[dict values $arrivals]], $target + 0.08)}]
+    }
+    set goal [dict get $::branches $branch goal]
+    utl::info FLW 974 [format "clock tree: %s round %d, taps %.3f to %.3f ns, aiming at %.3f ns" $branch $round \
+        [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $goal]
+    set trimmed 0
+    dict for {tap arrival} $arrivals {
+        set need [expr {$goal - $arrival}]
+        set coarse [expr {max(0, int(($need - 0.1) / $::coarse_delay))}]
+        for {set stage 0} {$stage < $coarse} {incr stage} {
+            lassign [$tap getAvgXY] found x y
+            if {!$found} { lassign [[$tap getInst] getLocation] x y }
+            ::drive_group $::bulk_master [$tap getNet] [list [list $x $y $tap]]
+            incr trimmed
+        }
+        set need [expr {$need - $coarse * $::coarse_delay}]
+        set stages [expr {int($need / $::trim_delay + 0.5)}]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            ::trim_stage $tap
+            incr trimmed
+        }
+    }
+    return $trimmed
+}
+proc ::trim_branches {branches} {
     for {set round 0} {$round < 3} {incr round} {
-        set arrivals [::branch_arrivals $branch]
-        set goal [expr {min([tcl::mathfunc::max $target {*}[dict values $arrivals]], $target + 0.08)}]
-        if {$round == 0} { set fixed_goal $goal }
-        utl::info FLW 974 [format "clock tree: %s round %d, taps %.3f to %.3f ns, aiming at %.3f ns" $branch $round \
-            [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $fixed_goal]
+        ::move_off_partitions
+        detailed_placement
         set trimmed 0
-        dict for {tap arrival} $arrivals {
-            set stages [expr {int(($fixed_goal - $arrival) / $::trim_delay + 0.35)}]
-            for {set stage 0} {$stage < $stages} {incr stage} {
-                ::trim_stage $tap
-                incr trimmed
-            }
+        foreach branch $branches {
+            incr trimmed [::trim_round $branch $round]
         }
         if {!$trimmed} break
     }
@@ -320,9 +358,18 @@ proc ::trim_branch {branch} {
 # Long branch wires get repeaters. Then each branch whose latest tap is early by more than a delay
 # cell gets a chain of them at its head, placed next to where the branch leaves its parent. Clock
 # generation is trimmed first, because the divided branches count from it.
+# Each clock mux drives its branches through a buffer beside it: on run clean-02 the clk_div4 mux
+# drove a 457 um wire to the first trunk repeater itself and took 0.59 ns.
+foreach pattern {u_clkgen?u_mux_div2?u_cell u_clkgen?u_mux_div4?u_cell} {
+    set mux [lindex [::instances_of sg13g2_mux2_2 $pattern] 0]
+    set mux_net [[$mux findITerm X] getNet]
+    set buffer [::drive_group $repeater_master $mux_net [::clock_sinks $mux_net]]
+    [[lindex $buffer 2] getInst] setLocation {*}[$mux getLocation]
+}
+
 set_propagated_clock [all_clocks]
 unset_timing_derate
-set bulk_delay 0.0
+set ::bulk_delay 0.0
 foreach branch {generation partition core div2 div4 forward pclk} {
     lassign [dict get $::branches $branch from] from_x from_y
     lassign [dict get $::branches $branch head] head_x head_y head_iterm
@@ -334,26 +381,22 @@ foreach branch {generation partition core div2 div4 forward pclk} {
 
     set arrivals [::branch_arrivals $branch]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    if {$bulk_delay == 0.0 && $target - $latest > 1.0} {
+    if {$::bulk_delay == 0.0 && $target - $latest > 1.0} {
         # delay of one bulk cell, measured on the first branch that needs one
         set probe [::insert_chain $first $bulk_master 1 $from_x $from_y]
-        set bulk_delay [expr {[tcl::mathfunc::max {*}[dict values [::branch_arrivals $branch]]] - $latest}]
-        set latest [expr {$latest + $bulk_delay}]
+        set ::bulk_delay [expr {[tcl::mathfunc::max {*}[dict values [::branch_arrivals $branch]]] - $latest}]
+        set latest [expr {$latest + $::bulk_delay}]
         set first $probe
-        utl::info FLW 972 [format "clock tree: %s delay %.3f ns" $bulk_master $bulk_delay]
+        utl::info FLW 972 [format "clock tree: %s delay %.3f ns" $bulk_master $::bulk_delay]
     }
-    set stages [expr {$bulk_delay > 0.0 ? int(($target - $latest - 0.1) / $bulk_delay) : 0}]
+    set stages [expr {$::bulk_delay > 0.0 ? int(($target - $latest - 0.1) / $::bulk_delay) : 0}]
     if {$stages > 0} { ::insert_chain $first $bulk_master $stages $from_x $from_y }
     utl::info FLW 973 [format "clock tree: %s latest tap %.3f ns as built, %d delay cells toward %.2f ns" \
         $branch $latest [expr {max($stages, 0)}] $target]
-    if {$branch eq "generation"} { ::trim_branch generation }
+    if {$branch eq "generation"} { ::trim_branches generation }
 }
 
-::move_off_partitions
-detailed_placement
-foreach branch {partition core div2 div4 forward pclk} {
-    ::trim_branch $branch
-}
+::trim_branches {partition core div2 div4 forward pclk}
 
 # The partition pins are matched within a buffer stage by the trim. The buffer beside each early pin
 # is then made smaller, one size at a time while that brings it closer to the latest pin.

@@ -45,6 +45,9 @@ global_route -start_incremental
 # canceller's path read 1.15 ns longer after routing).
 unset_case_analysis [get_ports test_mode]
 if {$::env(ECO_PARASITICS) eq "placement"} {
+    # clock wires as the tree was balanced on them (clock_rc.tcl), so that hold repair sees the
+    # routed tree's skews rather than the platform values' pattern
+    source $::env(LEVEL_DIR)/clock_rc.tcl
     estimate_parasitics -placement
     repair_design -slew_margin 30 -cap_margin 30
 } else {
