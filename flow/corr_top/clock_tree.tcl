@@ -162,22 +162,40 @@ proc ::build_domain {net {skip {}}} {
             [$iterm getInst] setLocation $x $y
             lappend taps [list $x $y $iterm]
         } else {
-            lappend free $sink
+            # registers with a planned offset (useful skew) go on taps of their own
+            set offset 0.0
+            foreach {pattern value} $::late_sinks {
+                if {[string match $pattern [[$iterm getInst] getName]]} { set offset $value }
+            }
+            dict lappend free $offset $sink
         }
     }
     # a group spans at most 300 um, so that a register far from the rest of its domain gets a tap of
     # its own: the hub's reg_valid[2], placed beside u_part2, landed 0.3 ns after its group's mean
     # in a trial of this script
-    foreach group [::split_groups $free 32 [::dbu 300.0]] {
-        set pad [::drive_group $::pad_master $net $group]
-        dict set tap_sinks [lindex $pad 2] [lmap item $group { lindex $item 2 }]
-        set pad_net [[[[lindex $pad 2] getInst] findITerm X] getNet]
-        ::build_levels $pad_net [::clock_sinks $pad_net] $::leaf_masters 8 $::leaf_span
-        lappend taps $pad
+    dict for {offset sinks} $free {
+        foreach group [::split_groups $sinks 32 [::dbu 300.0]] {
+            set pad [::drive_group $::pad_master $net $group]
+            dict set tap_sinks [lindex $pad 2] [lmap item $group { lindex $item 2 }]
+            dict set ::tap_offsets [lindex $pad 2] $offset
+            set pad_net [[[[lindex $pad 2] getInst] findITerm X] getNet]
+            ::build_levels $pad_net [::clock_sinks $pad_net] $::leaf_masters 8 $::leaf_span
+            lappend taps $pad
+        }
     }
     set head [lindex [::build_levels $net $taps $::trunk_masters] 0]
     return [list $head $tap_sinks]
 }
+
+# Useful skew: registers by instance name and the offset (ns) by which their taps land after the
+# branch's target. The canceller's residual output registers end its longest path, a 16x12 complex
+# product and the residual in one clk_div2 cycle, which missed setup by 0.116 ns at the slow corner
+# on a tree balanced without offset (trial of this script on run clean-02's placement: capture at
+# 3.01 ns against launch at 3.32 ns, with the derate). Their own paths, to the partitions' res_
+# inputs, kept 4.0 ns of setup slack there, and at 3.4 ns they stay in the plan's band for crossing
+# registers. Hold into them is repaired after the tree, as for every register.
+set ::late_sinks {u_canceller.xing_res_[iq]* 0.2}
+set ::tap_offsets {}
 
 set ::leaf_masters {sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_16}
 set ::leaf_span 120.0
@@ -326,7 +344,8 @@ proc ::trim_round {branch round} {
         [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $goal]
     set trimmed 0
     dict for {tap arrival} $arrivals {
-        set need [expr {$goal - $arrival}]
+        set offset [expr {[dict exists $::tap_offsets $tap] ? [dict get $::tap_offsets $tap] : 0.0}]
+        set need [expr {$goal + $offset - $arrival}]
         set coarse [expr {max(0, int(($need - 0.1) / $::coarse_delay))}]
         for {set stage 0} {$stage < $coarse} {incr stage} {
             lassign [$tap getAvgXY] found x y
