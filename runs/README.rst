@@ -214,6 +214,18 @@ the macros leave free.
      - 0
      - 0 (sign-off drc)
      - 451,800 um2 (sign-off)
+   * - `clean-03 <clean-03.rst>`_
+     - 2026-12-26
+     - 4579a5d, flow of commit 8f87c46
+     - top clock tree on estimates fitted to the routed layout; make signoff from a fresh clone
+       (124 minutes): partition SIGNOFF PASS; top 28 checks passed, slack and record failed;
+       crossing skew at most 0.173 ns, clk_core domain skew 0.448 ns, every own script passed
+     - -0.116 (sign-off)
+     - -0.283
+     - +0.027 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 450,870 um2 (sign-off)
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,
 for example ``make picture-corr_part PICTURE_STAGE=3_place PICTURE=$PWD/runs/images/part-06_placed.png``.
