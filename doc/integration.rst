@@ -79,24 +79,27 @@ is missing or a reader refuses it or warns, when a loaded net has no parasitics,
 endpoint other than the forwarded clock's port is unconstrained. ``make handoff`` also fails when
 that report was made on another top database or partition Liberty.
 
-.. list-table:: Read-back of the layouts of runs top-09 and part-08 (make handoff-readback)
+.. list-table:: Read-back of the layouts of runs clean-04 and part-08 (make handoff in the clone of run clean-04)
    :header-rows: 1
 
    * - mode, corner
      - setup slack, read-back (sign-off)
      - hold slack, read-back (sign-off)
    * - func, slow
-     - 0.151 ns (0.151 ns)
-     - 0.389 ns (0.389 ns)
+     - 0.017 ns (0.017 ns)
+     - 0.263 ns (0.263 ns)
    * - func, fast
-     - 2.658 ns (2.657 ns)
-     - 0.085 ns (0.086 ns)
+     - 2.659 ns (2.663 ns)
+     - 0.061 ns (0.057 ns)
    * - shift, slow
-     - 15.018 ns (15.018 ns)
-     - 0.136 ns (0.136 ns)
+     - 15.538 ns (15.538 ns)
+     - 0.253 ns (0.253 ns)
    * - shift, fast
-     - 17.241 ns (17.241 ns)
-     - 0.028 ns (0.028 ns)
+     - 17.475 ns (17.475 ns)
+     - 0.059 ns (0.059 ns)
+
+On the layouts of run top-09 the same read-back was within 0.001 ns of the sign-off command's
+figures in every session.
 
 Hand-off constraints
 --------------------
@@ -109,6 +112,12 @@ committed constraints name the register nearest the mean, and the hand-off const
 same register as ``-reference_pin``. A timer then takes that register's own clock arrival at
 every corner, so the budgets follow the tree at the fast corner as well. The report bus is timed
 against ``rpt_clk``, the generated clock on its port, and needs no latency term.
+
+The table below was read on the layouts of runs top-09 and part-08, where the reference registers
+were chosen. On the layout of run clean-04 the sign-off command's mean arrivals at the top's port
+registers are 3.076 ns for ``clk_core`` (func; 3.069 ns in shift mode) and 3.063 ns for ``pclk``,
+with the same reference registers in the constraints; its port skew check passed (0.192 ns) and the
+read-back above agrees with sign-off within 0.004 ns.
 
 .. list-table:: Latency terms on the layouts of runs top-09 and part-08, slow corner
    :header-rows: 1
@@ -146,8 +155,8 @@ top is not affected, because the top times the partition by its Liberty.
 
 The reference registers are chosen at the slow corner. A register's arrival at the fast corner
 differs a little from that corner's mean, so the read-back's fast-corner figures may differ from
-the sign-off command's; on the layouts of run top-09 they differ by at most 0.001 ns (0.016 ns on
-the previous outline, run top-05).
+the sign-off command's; on the layouts of run clean-04 they differ by at most 0.004 ns (0.001 ns on
+run top-09, 0.016 ns on the previous outline, run top-05).
 
 Pins and edges
 --------------
@@ -389,11 +398,17 @@ inside the block and are not brought out.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS on the present outline (runs part-08 and top-09). Open:
+The partition gives SIGNOFF PASS (run part-08, rebuilt exactly by ``make signoff`` from a fresh
+clone in runs clean-03 and clean-04). The top of run clean-04, rebuilt by ``make signoff`` from a
+fresh clone, passed every check of the sign-off command but ``record`` (figures of another layout
+then), and its figures were recorded after the run. The views of this document's read-back table
+come from ``make handoff`` in that clone. Open:
 
-- The clk_core domain skew is 0.878 ns at the slow corner against the specification's 0.6 ns
-  (``u_hub.reg_valid[2]`` at 3.878 ns against an SRAM clock pin of ``u_part0`` at 3.000 ns; 0.459
-  ns at the fast corner). The sign-off command does not measure it; the project's flat clock-skew
-  script does, and fails. Every crossing keeps its 0.5 ns skew limit (at most 0.483 ns).
-- The clk_div4 lane registers land at 3.45 to 3.58 ns, above the plan's band of 3.2 plus or minus
-  0.2 ns; the specification gives the bands reached and the margins they leave.
+- Release 1.0 waits for a clean ``make signoff`` and ``make handoff`` at the commit that holds the
+  recorded figures.
+- The four partition clock pins land 0.135 ns apart (1.839 to 1.974 ns at the slow corner) against
+  the plan's 0.05 ns; the crossing and domain skew limits are met (at most 0.270 ns and 0.412 ns).
+- The top's setup slack at the slow corner is +0.017 ns, on the canceller's residual path.
+- The stricter antenna deck marks four gate sites of the top at up to 207.8, under 220 but over the
+  kit's 200.
+- The IR-drop figure and the port antenna areas in the sections above refer to run top-09's layout.

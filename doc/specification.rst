@@ -459,15 +459,25 @@ domain against 0.6 ns, and 3.45 ns of insertion delay against 5.1 ns. The same l
 fast corner, where every delay is about half as long. SRAM clock pins can lead their flops by up
 to 0.2 ns, which helps the read path and the hold at the SRAM inputs.
 
-The top's tree on the 2.50:1 outline does not reach every band (run top-09, the signed layout,
-slow corner, routed, without derate; ``make signoff-scripts``). The crossing registers land as in
-the table below, so the crossing skew is at most 0.483 ns against 0.5 ns, with positive setup and
-hold slack at both corners. The hub register ``u_hub.reg_valid[2]``, placed beside ``u_part2`` and
-fed at the end of three trunk repeaters, lands at 3.878 ns, and the earliest clk_core sink is an
-SRAM clock pin of ``u_part0`` at 3.000 ns, so the clk_core domain skew is 0.878 ns against 0.6 ns at
-the slow corner (0.459 ns at the fast corner): an open miss. Without that register the latest
-clk_core sinks are the host-sample registers of the input stage at 3.636 ns, still 0.036 ns over.
-The divider flops are clocked at about 0.5 ns in place of 1.0 ns.
+The top's tree is balanced on placement estimates whose clock wire values are fitted to the routed
+layout (run clean-03). On the layout of run clean-04 (a clean rebuild; slow corner, routed, without
+derate; ``make signoff-scripts``) the crossing registers land as in the table below. The crossing
+skew is at most 0.270 ns at the slow corner and 0.150 ns at the fast corner, with positive setup
+and hold slack on every crossing pair at both corners. The domain skew at the slow corner is
+0.412 ns in clk_core (0.508 ns in shift mode, where the clk_div2 registers join it), 0.377 ns in
+clk_div2, 0.175 ns in clk_div4 and 0.059 ns in pclk; at the fast corner clk_core has 0.250 ns. The
+insertion delay is at most 3.347 ns (1.555 ns fast). The divider flops are clocked at about 0.3 ns
+in place of 1.0 ns, so that clk_div4 reaches the peak band by 3.2 ns.
+
+The canceller's residual output registers (``u_canceller.xing_res_i``, ``xing_res_q``) are clocked
+0.2 ns after the clk_div2 target on purpose (useful skew): they end the canceller's longest path,
+which missed setup by 0.116 ns without it (run clean-03), while their own paths to the partitions'
+``res_`` inputs keep about 4 ns. They stay inside the band for crossing registers.
+
+The four partition clock pins land between 1.839 and 1.974 ns (read on the same layout with the
+sign-off command's slow-corner extraction, without derate), 0.135 ns apart against the plan's
+0.05 ns: an open miss. The tree matches them within 0.002 ns on its estimates; the branches to the
+two southern partitions read later once routed. The skew limits that the match serves are met.
 
 .. list-table::
    :header-rows: 1
@@ -477,20 +487,20 @@ The divider flops are clocked at about 0.5 ns in place of 1.0 ns.
      - reached
    * - partition ``dump_`` launch registers (clk_core)
      - 3.0 to 3.4 ns
-     - 3.07 to 3.23 ns
+     - 3.00 to 3.22 ns
    * - peak lane inputs (clk_div4)
      - 3.0 to 3.4 ns
-     - 3.45 to 3.58 ns
+     - 2.96 to 3.11 ns
    * - canceller registers on crossings (clk_div2)
      - 3.0 to 3.4 ns
-     - 3.19 to 3.32 ns
+     - 3.06 to 3.17 ns; the residual output registers up to 3.35 ns
    * - input stage and hub registers on crossings (clk_core)
      - 3.0 to 3.4 ns
-     - 3.24 to 3.64 ns
+     - 2.99 to 3.18 ns
 
-At these arrivals the worst crossing, ``u_part0`` to lane 0, keeps 0.017 ns of its 0.5 ns skew
-limit at the slow corner; every crossing's skew at the fast corner is about half as large (at most
-0.296 ns).
+The lane inputs of lane 0 reach 0.04 ns below the band's lower edge, which the skew limits
+absorb: the worst crossing, the canceller's residual registers to ``u_part0``'s sample input,
+keeps 0.23 ns of its 0.5 ns limit at the slow corner.
 
 At the slow corner the 512x32 SRAM's access time is 6.61 ns at 0.1 ns clock slew and 5 fF. Of the
 8.68 ns period, the 5% derate, the scan flop's setup and the uncertainty leave about 1.0 ns for the
@@ -833,7 +843,7 @@ supply.
      - its TopMetal1 pins
    * - top
      - 1.5%
-     - 0.042% (0.50 mV), run top-09 (0.103% on the previous outline, run top-05)
+     - 0.049% (0.59 mV), run clean-04 (0.042% on run top-09, 0.103% on the previous outline, run top-05)
      - its TopMetal2 pins
 
 Sizes
@@ -875,7 +885,9 @@ cells, as utilization does.
      - 451,550 um2
      - top-09
 
-Sequential cells include the clock gates and lockup latches. For top-05 the sign-off command counts
+The top of run clean-04, the clean rebuild whose figures are recorded, has 32,548 placed cells
+(the sign-off command's count) and 450,802 um2 of cell area; its sequential, tie and antenna cells
+were not counted apart. Sequential cells include the clock gates and lockup latches. For top-05 the sign-off command counts
 25,549 logic cells and 2,540 registers.
 
 At ``TREE_WIDTH`` 32 the partition is 19% under its estimate of 17,000 cells, because the

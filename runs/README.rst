@@ -226,6 +226,19 @@ the macros leave free.
      - 0
      - 0 (sign-off drc)
      - 450,870 um2 (sign-off)
+   * - `clean-04 <clean-04.rst>`_
+     - 2026-12-26
+     - 4579a5d, flow of commit 6291821
+     - the canceller's residual registers 0.2 ns late on purpose; make signoff from a fresh clone
+       (171 minutes): partition SIGNOFF PASS; top 29 checks passed, record failed (figures of
+       top-09), then recorded; every own script passed; make handoff in the same clone, read-back
+       passed
+     - +0.017 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 450,802 um2 (sign-off)
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,
 for example ``make picture-corr_part PICTURE_STAGE=3_place PICTURE=$PWD/runs/images/part-06_placed.png``.

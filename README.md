@@ -8,61 +8,66 @@ transmitters, 512 delays in two Doppler bins each. A peak unit keeps the four st
 each dump and reports them on a 32-bit bus with a forwarded clock. The top (`corr_top`) holds the
 canceller, the peak unit, the APB3 bridge and the clock and reset generation.
 
-![routed top](runs/images/top-09_routed.png)
+![routed top](runs/images/clean-04_routed.png)
 
-The routed top (run top-09), 1,572.48 x 3,931.20 um (2.50:1): the four partitions stacked on the
+The routed top (run clean-04), 1,572.48 x 3,931.20 um (2.50:1): the four partitions stacked on the
 east side (drawn as outlines), the west column with the APB bridge, register hub, input stage,
 canceller and clock generation and the buses to each partition's west pins, and the peak band
 under `u_part3` with lanes 0 and 1, the report formatter and lanes 2 and 3. The placed picture is
 `runs/images/top-08_placed.png`.
 
-**State: both levels give SIGNOFF PASS; release 1.0 is not declared.** The partition (run part-08)
-and the top on its 2.50:1 outline (run top-09, flow of commit 2e0364a, figures recorded in
-`runs/signoff.csv` by commit bf91413) pass every check of the sign-off command, and both pass its
-release bars (`signoff run --release`). Two things keep the release back:
+**State: both levels give SIGNOFF PASS on layouts that the committed flow rebuilds from a fresh
+clone; release 1.0 is not declared.** `make signoff` from a fresh clone of commit 6291821 (run
+clean-04, 171 minutes) rebuilt the partition of run part-08 exactly and a top that passes every
+check of the sign-off command but `record` (whose figures were then those of run top-09, an earlier
+layout) and every own script: crossing skew at most 0.270 ns, clk_core domain skew 0.412 ns,
+flat timing in both modes at both corners. The top's figures of that layout were then recorded
+with `signoff run --record`, and `make handoff` in the same clone wrote every view and passed its
+read-back (see `runs/clean-04.rst`). What keeps the release back:
 
-- the skew within the clk_core domain is 0.878 ns at the slow corner against 0.6 ns (one hub
-  register clocked at 3.878 ns); the project's flat clock-skew script fails on it, and the
-  sign-off command does not measure it;
-- the signed top is not what the committed flow rebuilds. Its placement and clock tree came from
-  the scripts of an earlier commit (see `runs/top-09.rst`). `make signoff` from a fresh clone
-  (run clean-02) rebuilt the partition exactly and a top that passes 29 of the sign-off command's
-  30 checks (only `record` fails, on figures of another layout), but misses the crossing skew at
-  two partition-to-lane crossings (0.543 and 0.518 ns against 0.5 ns) as well as the domain skew.
+- the release bar asks for a clean `make signoff` and `make handoff` at the release commit, with
+  every check passing; run clean-04 predates the recorded figures, so its `record` failed, and the
+  run at the commit that holds them has not been made;
+- the partition clock pins are matched within 0.135 ns on the routed top, against the plan's
+  0.05 ns (the tree matches them within 0.002 ns on its estimates); the crossing and domain skew
+  limits that the match serves are met;
+- the stricter antenna deck marks four gate sites on the top at up to 207.8, under the 220 that
+  the closing notes allow but over the kit's 200.
 
-Every crossing of the signed layout meets its 0.5 ns limit (at most 0.483 ns). Both misses are in
-the top's clock tree, which the next step reworks; a release with a requirement missed is not a
-release.
+The signed layout of run top-09 came from scripts before commit 62b4ac9 and missed the clk_core
+domain skew (0.878 ns); it is superseded by the layout of run clean-04.
 
 ## Targets and measured results
 
-Figures of the top are from the layout of run top-09 (commit 2e0364a's flow); those of the
-partition from run part-08. "sign-off" marks a figure of the sign-off command's run, "scripts" one
-of `make signoff-scripts` on the same layout.
+Figures of the top are from the layout of run clean-04 (`make signoff` from a fresh clone of
+commit 6291821); those of the partition from run part-08, which runs clean-03 and clean-04 rebuilt
+exactly. "sign-off" marks a figure of the sign-off command's run, "scripts" one of `make
+signoff-scripts` on the same layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 115.2 MHz, every mode and corner, 5% OCV | setup +1.211 ns, hold +0.054 ns; SIGNOFF PASS (also `--release`) | part-08 |
-| clock, top | the same | setup +0.151 ns, hold +0.028 ns (sign-off); SIGNOFF PASS (also `--release`) | top-09 |
-| crossing skew | 0.5 ns at every synchronous crossing, positive slack at both corners | at most 0.483 ns slow, 0.296 ns fast, all slacks positive (scripts) | top-09 |
-| domain skew | 0.6 ns | clk_core 0.878 ns slow (missed), 0.459 ns fast; clk_div2 0.144 ns; clk_div4 0.189 ns (scripts) | top-09 |
-| insertion delay | 5.1 ns | 3.878 ns slow, 1.825 ns fast (scripts) | top-09 |
-| port skew | 0.5 ns at port registers | clk_core 0.386 ns slow (sign-off) | top-09 |
+| clock, partition | 115.2 MHz, every mode and corner, 5% OCV | setup +1.211 ns, hold +0.054 ns; SIGNOFF PASS (also `--release`) | part-08, clean-04 |
+| clock, top | the same | setup +0.017 ns, hold +0.057 ns (sign-off); every check passed but `record` in the clean run, recorded after it | clean-04 |
+| crossing skew | 0.5 ns at every synchronous crossing, positive slack at both corners | at most 0.270 ns slow, 0.150 ns fast, all slacks positive (scripts) | clean-04 |
+| domain skew | 0.6 ns | clk_core 0.412 ns slow (0.508 ns in shift mode), 0.250 ns fast; clk_div2 0.377 ns; clk_div4 0.175 ns; pclk 0.059 ns (scripts) | clean-04 |
+| insertion delay | 5.1 ns | 3.347 ns slow, 1.555 ns fast (scripts) | clean-04 |
+| partition clock pins | matched within 0.05 ns (latency plan) | 1.839 to 1.974 ns, 0.135 ns apart (slow, extraction at maximum RC; missed) | clean-04 |
+| port skew | 0.5 ns at port registers | 0.192 ns (sign-off) | clean-04 |
 | throughput | 533.34 cycles a block, 512-cycle pass, no drops | 533.33, 512, 0 | bench `test=workload` (sign-off) |
-| outline, top | rectangle of about 2.5:1 | 1,572.48 x 3,931.20 um, 2.50:1 (scripts) | top-09 |
-| die area | partition at most 1,251,000 um2, top at most 6,200,000 um2 | 1,249,055 um2 and 6,181,733 um2 (sign-off) | part-08, top-09 |
-| column and band | about 43% and 62% | 36.8% and 62.4% (scripts) | top-09 |
+| outline, top | rectangle of about 2.5:1 | 1,572.48 x 3,931.20 um, 2.50:1 (scripts) | clean-04 |
+| die area | partition at most 1,251,000 um2, top at most 6,200,000 um2 | 1,249,055 um2 and 6,181,733 um2 (sign-off) | part-08, clean-04 |
+| column and band | about 43% and 62% | 36.5% and 62.6% (scripts) | clean-04 |
 | partition utilization | 52% | 51.8% (cell area 301,334 um2 over 582,068 um2 free) | part-08 |
 | partition clock tree | 1.3 ns plus or minus 0.1 ns from its pin | mean 1.345 ns (slow), skew 0.230 ns | part-08 |
-| channels between partitions | 30 um at most | 20.16 um | top-09 |
-| stricter antenna deck (closing notes) | no mark above 220, aim 200 | partition: no mark; top: 18 items at 200.2, none above 220 | part-08, top-09 |
-| static IR drop | 1.5% per level | partition 0.029%, top 0.042% (sign-off) | part-08, top-09 |
-| DRC, LVS | clean, no waiver | clean at both levels (sign-off) | part-08, top-09 |
-| cells as placed | about 17,000 a partition and 13,000 at the top | 14,621 a partition; 31,407 at the top (2,576 sequential), cell area 451,550 um2 | part-08, top-09 |
-| power (workload, typical) | | partition 8.16 mW, top 39.5 mW with the partitions' SRAMs | part-08, top-09 |
+| channels between partitions | 30 um at most | 20.16 um | clean-04 |
+| stricter antenna deck (closing notes) | no mark above 220, aim 200 | partition: no mark; top: 78 items at four gate sites, at most 207.8, none above 220 | part-08, clean-04 |
+| static IR drop | 1.5% per level | partition 0.029%, top 0.049% (sign-off) | part-08, clean-04 |
+| DRC, LVS | clean, no waiver | clean at both levels (sign-off) | part-08, clean-04 |
+| cells as placed | about 17,000 a partition and 13,000 at the top | 14,621 a partition; 32,548 at the top (2,540 registers), cell area 450,802 um2 | part-08, clean-04 |
+| power (workload, typical) | | partition 8.16 mW, top 39.6 mW with the partitions' SRAMs | part-08, clean-04 |
 
 The five worst setup paths of each level at the slow corner, and what limits them, are in
-`runs/top-09.rst` and `runs/part-08.rst`.
+`runs/clean-04.rst` and `runs/part-08.rst`.
 
 ## What is closed and what is open
 
@@ -75,33 +80,34 @@ Closed:
   on any other, and was seen to fail on the top-05 netlist. The self-checking bench passes at both
   levels.
 - The partition from RTL to GDS, ECO with a diode beside every driven SRAM input, views, SIGNOFF
-  PASS with recorded figures (run part-08) and its release bars (`signoff run --release`, in
-  `runs/top-09.rst`).
-- The top at 2.50:1: column and peak band, per-slice placement of the lanes, the clock tree, a
-  global route with no overflow (runs top-07, top-08), and the ECO in five rounds: one on
-  placement estimates with hold repair, then four closing rounds on an extraction at sign-off's
-  maximum RC in a one-corner session (`flow/corr_top/closing.tcl`), which took the canceller's
-  path from -0.700 ns to +0.151 ns at sign-off. SIGNOFF PASS with recorded figures and the
-  release bars (run top-09).
+  PASS with recorded figures (run part-08, rebuilt exactly by runs clean-03 and clean-04) and its
+  release bars (`signoff run --release`, in `runs/top-09.rst`).
+- The top at 2.50:1: column and peak band, per-slice placement of the lanes, a global route with
+  no overflow (runs top-07, top-08), the clock tree on placement estimates fitted to the routed
+  layout (`flow/corr_top/clock_rc.tcl`, `scripts/fit_clock_rc.tcl`) with a planned 0.2 ns offset
+  on the canceller's residual registers, and the ECO in five rounds: one on placement estimates
+  with hold repair, then four closing rounds on an extraction at sign-off's maximum RC in a
+  one-corner session (`flow/corr_top/closing.tcl`). From a fresh clone (run clean-04): every check
+  of the sign-off command but `record`, and every own script, pass; crossing skew and domain skew
+  are met with margin (0.270 ns and 0.412 ns at the slow corner).
 - The layout-target script (ratio, die area, column and band utilization) and the floorplan check
-  (pin spacing) pass on the signed top; each was seen to fail on a bad input.
+  (pin spacing) pass on the clean top; each was seen to fail on a bad input.
 
 Open:
 
-- clk_core domain skew 0.878 ns against 0.6 ns (run top-09): `u_hub.reg_valid[2]`, placed beside
-  `u_part2` and fed at the end of three trunk repeaters, is clocked at 3.878 ns, and the input
-  stage's host-sample registers at 3.636 ns, against an SRAM clock pin of `u_part0` at 3.000 ns.
-  Moving late leaves to earlier taps by ECO, judged on placement estimates, made them later
-  (run top-09, trial 1); the fix belongs in the tree script. Release 1.0 waits for it.
-- The clk_div4 lane registers land at 3.45 to 3.58 ns, above the plan's band of 3.2 plus or minus
-  0.2 ns; the specification gives the bands reached and the margins they leave.
-- Stricter antenna deck on the top: 18 items at 200.2, under the 220 that the closing notes allow
-  but over the kit's 200.
-- The committed flow does not rebuild the signed top: a clean `make signoff` (run clean-02, in two
-  passes with the clone updated between them) gave a top with the crossing skew missed at
-  `u_part0` to lane 0 (0.543 ns) and `u_part2` to lane 2 (0.518 ns), domain skew 0.733 ns, one
-  flat-timing hold miss of 0.011 ns in shift mode at the fast corner, and sign-off's `record`
-  failing. `make handoff` was run only on the main build of run top-09.
+- Release 1.0: the clean `make signoff` and `make handoff` at the commit that holds the recorded
+  figures of run clean-04 have not been run; the release is declared only on that run.
+- The partition clock pins land 0.135 ns apart on the routed top (1.839 to 1.974 ns), against the
+  plan's match within 0.05 ns: the trim matches them on placement estimates, and the two southern
+  partitions' branch reads later once routed. The crossing and domain skew limits are met.
+- Setup slack of the top at the slow corner is +0.017 ns, on the canceller's residual path (16.5
+  ns of logic in a 17.36 ns clk_div2 cycle); a change anywhere near the canceller can take it
+  negative again.
+- Stricter antenna deck on the top: 78 items at four gate sites, at most 207.8, under the 220 that
+  the closing notes allow but over the kit's 200.
+- The integration notes' latency-term table, IR-drop figure and port antenna areas refer to run
+  top-09's layout; their read-back table is that of `make handoff` in the clone of run clean-04
+  (every view written, read-back within 0.004 ns of sign-off in all four sessions).
 - The top is over its planned cell count; the savings named in `runs/trial_synthesis.rst` are not
   taken.
 - One canceller register (`u_canceller.lms_i[27]`) rests in the `rtl` check on 20,000 random
