@@ -37,7 +37,8 @@ Change (commit 8f87c46)
   capacitance of the platform's Metal4 and Metal5 mean, read from a grid of scale factors by
   ``scripts/fit_clock_rc.tcl`` on clean-02's and top-09's routed tops: mean error -0.002 ns (rms
   0.062, -0.075 to +0.233 ns) on clean-02, +0.055 ns (rms 0.065, -0.034 to +0.165 ns) on top-09.
-  The tree script and the first ECO round (placement estimates, hold repair) read them.
+  The tree script and the first ECO round (placement estimates, hold repair) read them. The fit
+  script stops with FAIL and exit status 1 on a missing input (seen with ``ODB=/nonexistent``).
 - targets are the plan's arrivals; the divider flops are clocked as early as the generation buffer
   gives (0.29 ns); each clock mux drives a buf_16 beside it;
 - trims: a delay cell for each 0.65 ns, then buffer stages of 0.14 ns, rounded to the nearest, in

@@ -101,3 +101,20 @@ Record
 
 ``signoff run signoff/corr_top.toml --record`` on this clone's layout, with its own output folder,
 wrote the figures of this layout to ``runs/signoff.csv``; its result is in the section below.
+
+::
+
+   signoff run signoff/corr_top.toml --record --out (own folder), 08:15 to 08:38
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS corr_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+   signoff run signoff/corr_top.toml --release --out (own folder), 08:38 to 08:50, with that file
+   SIGNOFF PASS corr_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+     note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The figures equal those of the clean run's own sign-off. The file was committed to the main line
+(commit 40992d7), whose landing checks (``.ci/run`` in a fresh clone with an empty home folder)
+passed: ``ci: 8 passed, 0 failed``.
+
+Not covered by this run: ``make signoff`` and ``make handoff`` from a fresh clone at a commit that
+already holds these figures, which the release bar asks for; the clone here made them.

@@ -22,7 +22,8 @@ clean-04, 171 minutes) rebuilt the partition of run part-08 exactly and a top th
 check of the sign-off command but `record` (whose figures were then those of run top-09, an earlier
 layout) and every own script: crossing skew at most 0.270 ns, clk_core domain skew 0.412 ns,
 flat timing in both modes at both corners. The top's figures of that layout were then recorded
-with `signoff run --record`, and `make handoff` in the same clone wrote every view and passed its
+with `signoff run --record` (SIGNOFF PASS, `runs/signoff.csv` by commit 40992d7; `--release`
+then passed too), and `make handoff` in the same clone wrote every view and passed its
 read-back (see `runs/clean-04.rst`). What keeps the release back:
 
 - the release bar asks for a clean `make signoff` and `make handoff` at the release commit, with
@@ -131,6 +132,7 @@ and Python 3 with NumPy.
 | `scripts/scan_shift.py LEVEL NETLIST` | scan shift simulation through every chain |
 | `make part-antenna-lef` | the partition abstract that the top reads and that is handed off: pin antenna areas, TopMetal1 open between the supply straps |
 | `scripts/congestion_map.py` | a congestion picture from the top's global-route guides |
+| `scripts/fit_clock_rc.tcl` | the fit of the top's clock wire values (`flow/corr_top/clock_rc.tcl`) on a routed top and its sign-off extraction (ODB, SDC, SPEF, LIBS, LAYER_PARASITICS, PLATFORM_DIR by environment) |
 
 The ECO and view stages are file targets, redone only when their source layout is newer, so
 `make handoff` after `make signoff` reuses the layouts.
