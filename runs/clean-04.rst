@@ -112,6 +112,9 @@ wrote the figures of this layout to ``runs/signoff.csv``; its result is in the s
    SIGNOFF PASS corr_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
      note: the kit's extra rules were not run: this is a release of over 10,000 cells
 
+   signoff run signoff/corr_part.toml --release --out (own folder), 08:51 to 09:01, same clone
+   SIGNOFF PASS corr_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 The figures equal those of the clean run's own sign-off. The file was committed to the main line
 (commit 40992d7), whose landing checks (``.ci/run`` in a fresh clone with an empty home folder)
 passed: ``ci: 8 passed, 0 failed``.

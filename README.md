@@ -48,7 +48,7 @@ signoff-scripts` on the same layout.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 115.2 MHz, every mode and corner, 5% OCV | setup +1.211 ns, hold +0.054 ns; SIGNOFF PASS (also `--release`) | part-08, clean-04 |
-| clock, top | the same | setup +0.017 ns, hold +0.057 ns (sign-off); every check passed but `record` in the clean run, recorded after it | clean-04 |
+| clock, top | the same | setup +0.017 ns, hold +0.057 ns (sign-off); in the clean run every check passed but `record`; recorded after it, then SIGNOFF PASS (also `--release`) | clean-04 |
 | crossing skew | 0.5 ns at every synchronous crossing, positive slack at both corners | at most 0.270 ns slow, 0.150 ns fast, all slacks positive (scripts) | clean-04 |
 | domain skew | 0.6 ns | clk_core 0.412 ns slow (0.508 ns in shift mode), 0.250 ns fast; clk_div2 0.377 ns; clk_div4 0.175 ns; pclk 0.059 ns (scripts) | clean-04 |
 | insertion delay | 5.1 ns | 3.347 ns slow, 1.555 ns fast (scripts) | clean-04 |
