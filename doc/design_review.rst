@@ -124,7 +124,7 @@ or run that covers it and its state at the commit of this file.
      - global route of the new top with no overflow and its congestion map committed (run
        top-08), output timing of ``rpt_data`` and ``rpt_valid`` at both corners; closed: the
        sign-off command's slack check passes at its three corners in both modes on the routed top,
-       the report bus against ``rpt_clk`` included (run top-09)
+       the report bus against ``rpt_clk`` included (runs top-09 and clean-04)
    * - R11
      - beside ``u_part2`` about 209 nets run through a 110 um column against about 263 tracks on
        Metal2, Metal4 and TopMetal1 after the power straps, which leaves about 50 tracks for the
@@ -147,7 +147,8 @@ or run that covers it and its state at the commit of this file.
        6,181,733 um2 against the goal of 6,200,000 um2 (a 209 um band at 78% overflowed in run
        top-07)
      - layout-target script on the routed top (ratio, die area, utilization of column and band);
-       closed: 2.50:1, 6,181,733 um2, column 36.8%, band 62.4% on the signed top (run top-09)
+       closed: 2.50:1, 6,181,733 um2, column 36.5%, band 62.6% on the top of the clean rebuild (run
+       clean-04; 36.8% and 62.4% on run top-09)
    * - R13
      - 87 APB ports spread over 80 um of the north edge and snapped to 0.48 um Metal4 tracks put
        six pairs 0.48 um apart, where their 0.6 um pins overlap

@@ -113,13 +113,10 @@ same register as ``-reference_pin``. A timer then takes that register's own cloc
 every corner, so the budgets follow the tree at the fast corner as well. The report bus is timed
 against ``rpt_clk``, the generated clock on its port, and needs no latency term.
 
-The table below was read on the layouts of runs top-09 and part-08, where the reference registers
-were chosen. On the layout of run clean-04 the sign-off command's mean arrivals at the top's port
-registers are 3.076 ns for ``clk_core`` (func; 3.069 ns in shift mode) and 3.063 ns for ``pclk``,
-with the same reference registers in the constraints; its port skew check passed (0.192 ns) and the
-read-back above agrees with sign-off within 0.004 ns.
+The table below gives the terms that ``make handoff`` wrote into the hand-off constraints of the
+layouts of runs clean-04 and part-08. Each reference register's arrival equals the mean to 1 ps.
 
-.. list-table:: Latency terms on the layouts of runs top-09 and part-08, slow corner
+.. list-table:: Latency terms on the layouts of runs clean-04 and part-08, slow corner
    :header-rows: 1
 
    * - level, mode
@@ -128,16 +125,16 @@ read-back above agrees with sign-off within 0.004 ns.
      - reference register
    * - ``corr_top``, func
      - ``clk_core``
-     - 3.398 ns
-     - ``u_input.xing_rx_i[1]``
+     - 3.076 ns
+     - ``u_hub.xing_rdata[8]``
    * - ``corr_top``, func and shift
      - ``pclk``
-     - 3.110 ns
-     - ``u_apb.address[12]``
+     - 3.063 ns
+     - ``u_apb.address[14]``
    * - ``corr_top``, shift
      - ``clk_core``
-     - 3.450 ns
-     - ``u_peak.u_lane2.peak_valid[2]``
+     - 3.069 ns
+     - ``u_peak.u_lane3.bin0_power[28]``
    * - ``corr_part``, func and shift
      - ``clk_core``
      - 1.345 ns
@@ -301,7 +298,7 @@ from it.
 
 The specification's static IR-drop limit of 3% per rail is shared between the block's levels,
 because their drops add. The partitions and the top each have 1.5%, measured from their own supply
-pins with an ideal supply. The partition measures 0.029% (run part-08). The top measures 0.042% (0.50 mV) on the present outline (run top-09; 0.103% on the previous outline, run top-05). The drop of the
+pins with an ideal supply. The partition measures 0.029% (run part-08). The top measures 0.049% (0.59 mV, run clean-04). The drop of the
 chip grid up to the block's TopMetal2 pins is outside these figures.
 
 Antenna areas at the ports
@@ -315,7 +312,7 @@ behind the pin, and ``ANTENNADIFFAREA`` on each output pin, the diffusion area o
 The top's abstract as the flow writes it (``corr_top.lef``) carries no antenna values, so a chip
 router that reads it cannot count the gates behind the block's inputs. The same script, run on
 the top's abstract and final DEF, gives them (``make handoff``, with the top's TopMetal1 blockage
-kept, since the top routes signals on TopMetal1). On the signed top of run top-09 they are:
+kept, since the top routes signals on TopMetal1). On the top of run clean-04 they are:
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +323,7 @@ kept, since the top routes signals on TopMetal1). On the signed top of run top-0
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``scan_en``
      - 0.1092
      -
-   * - ``fe_*``
+   * - ``fe_rx_i``, ``fe_rx_q``, ``fe_host_i``, ``fe_host_q``
      - 0.1092 to 0.1807
      -
    * - ``presetn``, ``rst_n``
@@ -338,7 +335,7 @@ kept, since the top routes signals on TopMetal1). On the signed top of run top-0
    * - ``scan_in``
      - 0.1092 to 1.4508
      -
-   * - ``clk_core``, ``pclk``
+   * - ``clk_core``, ``pclk``, ``fe_valid``
      - 1.4508
      -
    * - ``rpt_data``, ``rpt_valid``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
@@ -404,11 +401,10 @@ fresh clone, passed every check of the sign-off command but ``record`` (figures 
 then), and its figures were recorded after the run. The views of this document's read-back table
 come from ``make handoff`` in that clone. Open:
 
-- Release 1.0 waits for a clean ``make signoff`` and ``make handoff`` at the commit that holds the
-  recorded figures.
+- Release 1.0 is declared in the README only on a clean ``make signoff`` and ``make handoff`` from a
+  fresh clone of the released commit, recorded in runs/.
 - The four partition clock pins land 0.135 ns apart (1.839 to 1.974 ns at the slow corner) against
   the plan's 0.05 ns; the crossing and domain skew limits are met (at most 0.270 ns and 0.412 ns).
 - The top's setup slack at the slow corner is +0.017 ns, on the canceller's residual path.
 - The stricter antenna deck marks four gate sites of the top at up to 207.8, under 220 but over the
   kit's 200.
-- The IR-drop figure and the port antenna areas in the sections above refer to run top-09's layout.

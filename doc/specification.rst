@@ -879,15 +879,14 @@ cells, as utilization does.
      - top-05
    * - top, this outline
      - 13,000
-     - 31,407
+     - 31,349
      - 2,576
-     - 345, 804
-     - 451,550 um2
-     - top-09
+     - 349, 850
+     - 450,802 um2
+     - clean-04
 
-The top of run clean-04, the clean rebuild whose figures are recorded, has 32,548 placed cells
-(the sign-off command's count) and 450,802 um2 of cell area; its sequential, tie and antenna cells
-were not counted apart. Sequential cells include the clock gates and lockup latches. For top-05 the sign-off command counts
+Sequential cells include the clock gates and lockup latches. The sign-off command counts 32,548
+placed cells on the top of run clean-04, its tie and antenna cells included. For top-05 it counts
 25,549 logic cells and 2,540 registers.
 
 At ``TREE_WIDTH`` 32 the partition is 19% under its estimate of 17,000 cells, because the

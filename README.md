@@ -106,9 +106,6 @@ Open:
   negative again.
 - Stricter antenna deck on the top: 78 items at four gate sites, at most 207.8, under the 220 that
   the closing notes allow but over the kit's 200.
-- The integration notes' latency-term table, IR-drop figure and port antenna areas refer to run
-  top-09's layout; their read-back table is that of `make handoff` in the clone of run clean-04
-  (every view written, read-back within 0.004 ns of sign-off in all four sessions).
 - The top is over its planned cell count; the savings named in `runs/trial_synthesis.rst` are not
   taken.
 - One canceller register (`u_canceller.lms_i[27]`) rests in the `rtl` check on 20,000 random
