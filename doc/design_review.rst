@@ -46,14 +46,17 @@ or run that covers it and its state at the commit of this file.
        tree 1.3 plus or minus 0.1 ns
      - crossing report and skew script (``make signoff-scripts``) at both corners; on the routed
        top (run top-05) every crossing keeps its skew within 0.219 ns with positive slack; the
-       latency bands themselves are missed by up to 0.14 ns on some crossing registers
+       latency bands themselves are missed by up to 0.14 ns on some crossing registers. On the
+       present outline (run top-10) the worst crossing has 0.239 ns (0.151 ns fast), every slack
+       positive, and only lane 0's inputs fall 0.04 ns under their band
    * - R5
      - divider flops at about 1.0 ns break the domain skew figure and need large shift hold
        delay; in shift mode the bypass skips the divider's clock-to-output
      - medium
      - divider flops are clock generation outside the domain window, head a top scan segment
        behind a lockup latch; the bypass input is delayed by the clock-to-output time
-     - skew script in shift mode (0.515 ns in clk_core at the slow corner, run top-05); scan shift
+     - skew script in shift mode (0.515 ns in clk_core at the slow corner, run top-05; 0.512 ns on
+       run top-10); scan shift
        simulation through every chain passes on the routed partition and the routed top
    * - R6
      - blocks arrive 532 or 534 cycles apart, and counts fixed at 2,048 break at widths other

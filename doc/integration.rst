@@ -79,7 +79,7 @@ is missing or a reader refuses it or warns, when a loaded net has no parasitics,
 endpoint other than the forwarded clock's port is unconstrained. ``make handoff`` also fails when
 that report was made on another top database or partition Liberty.
 
-.. list-table:: Read-back of the layouts of runs clean-04 and part-08 (make handoff in the clone of run clean-04)
+.. list-table:: Read-back of the layouts of runs top-10 and part-08 (make handoff in the clone of run top-10)
    :header-rows: 1
 
    * - mode, corner
@@ -87,19 +87,19 @@ that report was made on another top database or partition Liberty.
      - hold slack, read-back (sign-off)
    * - func, slow
      - 0.017 ns (0.017 ns)
-     - 0.263 ns (0.263 ns)
+     - 0.262 ns (0.262 ns)
    * - func, fast
-     - 2.659 ns (2.663 ns)
-     - 0.061 ns (0.057 ns)
+     - 2.660 ns (2.664 ns)
+     - 0.060 ns (0.057 ns)
    * - shift, slow
-     - 15.538 ns (15.538 ns)
-     - 0.253 ns (0.253 ns)
+     - 15.532 ns (15.532 ns)
+     - 0.248 ns (0.248 ns)
    * - shift, fast
-     - 17.475 ns (17.475 ns)
-     - 0.059 ns (0.059 ns)
+     - 17.472 ns (17.472 ns)
+     - 0.060 ns (0.060 ns)
 
-On the layouts of run top-09 the same read-back was within 0.001 ns of the sign-off command's
-figures in every session.
+On the layouts of runs top-09 and clean-04 the same read-back was within 0.001 and 0.004 ns of the
+sign-off command's figures in every session.
 
 Hand-off constraints
 --------------------
@@ -114,9 +114,9 @@ every corner, so the budgets follow the tree at the fast corner as well. The rep
 against ``rpt_clk``, the generated clock on its port, and needs no latency term.
 
 The table below gives the terms that ``make handoff`` wrote into the hand-off constraints of the
-layouts of runs clean-04 and part-08. Each reference register's arrival equals the mean to 1 ps.
+layouts of runs top-10 and part-08. Each reference register's arrival equals the mean to 1 ps.
 
-.. list-table:: Latency terms on the layouts of runs clean-04 and part-08, slow corner
+.. list-table:: Latency terms on the layouts of runs top-10 and part-08, slow corner
    :header-rows: 1
 
    * - level, mode
@@ -125,7 +125,7 @@ layouts of runs clean-04 and part-08. Each reference register's arrival equals t
      - reference register
    * - ``corr_top``, func
      - ``clk_core``
-     - 3.076 ns
+     - 3.077 ns
      - ``u_hub.xing_rdata[8]``
    * - ``corr_top``, func and shift
      - ``pclk``
@@ -133,8 +133,8 @@ layouts of runs clean-04 and part-08. Each reference register's arrival equals t
      - ``u_apb.address[14]``
    * - ``corr_top``, shift
      - ``clk_core``
-     - 3.069 ns
-     - ``u_peak.u_lane3.bin0_power[28]``
+     - 3.065 ns
+     - ``u_peak.u_lane3.bin0_power[27]``
    * - ``corr_part``, func and shift
      - ``clk_core``
      - 1.345 ns
@@ -152,7 +152,7 @@ top is not affected, because the top times the partition by its Liberty.
 
 The reference registers are chosen at the slow corner. A register's arrival at the fast corner
 differs a little from that corner's mean, so the read-back's fast-corner figures may differ from
-the sign-off command's; on the layouts of run clean-04 they differ by at most 0.004 ns (0.001 ns on
+the sign-off command's; on the layouts of run top-10 they differ by at most 0.004 ns (0.001 ns on
 run top-09, 0.016 ns on the previous outline, run top-05).
 
 Pins and edges
@@ -298,7 +298,7 @@ from it.
 
 The specification's static IR-drop limit of 3% per rail is shared between the block's levels,
 because their drops add. The partitions and the top each have 1.5%, measured from their own supply
-pins with an ideal supply. The partition measures 0.029% (run part-08). The top measures 0.049% (0.59 mV, run clean-04). The drop of the
+pins with an ideal supply. The partition measures 0.029% (run part-08). The top measures 0.049% (0.59 mV, run top-10). The drop of the
 chip grid up to the block's TopMetal2 pins is outside these figures.
 
 Antenna areas at the ports
@@ -312,7 +312,7 @@ behind the pin, and ``ANTENNADIFFAREA`` on each output pin, the diffusion area o
 The top's abstract as the flow writes it (``corr_top.lef``) carries no antenna values, so a chip
 router that reads it cannot count the gates behind the block's inputs. The same script, run on
 the top's abstract and final DEF, gives them (``make handoff``, with the top's TopMetal1 blockage
-kept, since the top routes signals on TopMetal1). On the top of run clean-04 they are:
+kept, since the top routes signals on TopMetal1). On the top of run top-10 they are:
 
 .. list-table::
    :header-rows: 1
@@ -396,15 +396,12 @@ Open items
 ----------
 
 The partition gives SIGNOFF PASS (run part-08, rebuilt exactly by ``make signoff`` from a fresh
-clone in runs clean-03 and clean-04). The top of run clean-04, rebuilt by ``make signoff`` from a
-fresh clone, passed every check of the sign-off command but ``record`` (figures of another layout
-then), and its figures were recorded after the run. The views of this document's read-back table
-come from ``make handoff`` in that clone. Open:
+clone in runs clean-03 and clean-04). The top of run top-10, the closing rounds with the partition
+pin trim on the databases of run clean-04, gives SIGNOFF PASS with ``record``, and the views of this
+document's read-back table come from ``make handoff`` in that clone. Open:
 
 - Release 1.0 is declared in the README only on a clean ``make signoff`` and ``make handoff`` from a
   fresh clone of the released commit, recorded in runs/.
-- The four partition clock pins land 0.135 ns apart (1.839 to 1.974 ns at the slow corner) against
-  the plan's 0.05 ns; the crossing and domain skew limits are met (at most 0.270 ns and 0.412 ns).
 - The top's setup slack at the slow corner is +0.017 ns, on the canceller's residual path.
-- The stricter antenna deck marks four gate sites of the top at up to 207.8, under 220 but over the
+- The stricter antenna deck marks five gate sites of the top at up to 207.8, under 220 but over the
   kit's 200.

@@ -460,13 +460,13 @@ fast corner, where every delay is about half as long. SRAM clock pins can lead t
 to 0.2 ns, which helps the read path and the hold at the SRAM inputs.
 
 The top's tree is balanced on placement estimates whose clock wire values are fitted to the routed
-layout (run clean-03). On the layout of run clean-04 (a clean rebuild; slow corner, routed, without
-derate; ``make signoff-scripts``) the crossing registers land as in the table below. The crossing
-skew is at most 0.270 ns at the slow corner and 0.150 ns at the fast corner, with positive setup
-and hold slack on every crossing pair at both corners. The domain skew at the slow corner is
-0.412 ns in clk_core (0.508 ns in shift mode, where the clk_div2 registers join it), 0.377 ns in
-clk_div2, 0.175 ns in clk_div4 and 0.059 ns in pclk; at the fast corner clk_core has 0.250 ns. The
-insertion delay is at most 3.347 ns (1.555 ns fast). The divider flops are clocked at about 0.3 ns
+layout (run clean-03). On the layout of run top-10 (slow corner, routed, without derate; ``make
+signoff-scripts``) the crossing registers land as in the table below. The crossing skew is at most
+0.239 ns at the slow corner and 0.151 ns at the fast corner, with positive setup and hold slack on
+every crossing pair at both corners. The domain skew at the slow corner is 0.409 ns in clk_core
+(0.512 ns in shift mode, where the clk_div2 registers join it), 0.377 ns in clk_div2, 0.175 ns in
+clk_div4 and 0.059 ns in pclk; at the fast corner clk_core has 0.248 ns. The insertion delay is at
+most 3.345 ns (1.554 ns fast). The divider flops are clocked at about 0.3 ns
 in place of 1.0 ns, so that clk_div4 reaches the peak band by 3.2 ns.
 
 The canceller's residual output registers (``u_canceller.xing_res_i``, ``xing_res_q``) are clocked
@@ -474,10 +474,14 @@ The canceller's residual output registers (``u_canceller.xing_res_i``, ``xing_re
 which missed setup by 0.116 ns without it (run clean-03), while their own paths to the partitions'
 ``res_`` inputs keep about 4 ns. They stay inside the band for crossing registers.
 
-The four partition clock pins land between 1.839 and 1.974 ns (read on the same layout with the
-sign-off command's slow-corner extraction, without derate), 0.135 ns apart against the plan's
-0.05 ns: an open miss. The tree matches them within 0.002 ns on its estimates; the branches to the
-two southern partitions read later once routed. The skew limits that the match serves are met.
+The tree matches the four partition clock pins within 0.002 ns on its estimates, but the router
+can detour a trunk net (in run clean-04 the net toward the southern pair took 280 um of Metal5 on a
+460 um span, and those pins landed 0.135 ns after the northern pair). The ECO's closing rounds
+therefore read the pins on their extraction at sign-off's maximum RC and put a buffer stage ahead of
+each early pin's driver for every 0.12 ns that it is early. On run top-10 the pins land between
+1.950 and 1.972 ns (the sign-off command's slow-corner extraction, without derate), within the plan's
+0.05 ns. At the fast corner the northern partitions' registers land 0.06 ns before the southern
+ones.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +491,7 @@ two southern partitions read later once routed. The skew limits that the match s
      - reached
    * - partition ``dump_`` launch registers (clk_core)
      - 3.0 to 3.4 ns
-     - 3.00 to 3.22 ns
+     - 3.11 to 3.22 ns
    * - peak lane inputs (clk_div4)
      - 3.0 to 3.4 ns
      - 2.96 to 3.11 ns
@@ -499,8 +503,8 @@ two southern partitions read later once routed. The skew limits that the match s
      - 2.99 to 3.18 ns
 
 The lane inputs of lane 0 reach 0.04 ns below the band's lower edge, which the skew limits
-absorb: the worst crossing, the canceller's residual registers to ``u_part0``'s sample input,
-keeps 0.23 ns of its 0.5 ns limit at the slow corner.
+absorb: the worst crossing, ``u_part0``'s dump launch registers to lane 0, keeps 0.26 ns of its
+0.5 ns limit at the slow corner.
 
 At the slow corner the 512x32 SRAM's access time is 6.61 ns at 0.1 ns clock slew and 5 fF. Of the
 8.68 ns period, the 5% derate, the scan flop's setup and the uncertainty leave about 1.0 ns for the
@@ -843,7 +847,7 @@ supply.
      - its TopMetal1 pins
    * - top
      - 1.5%
-     - 0.049% (0.59 mV), run clean-04 (0.042% on run top-09, 0.103% on the previous outline, run top-05)
+     - 0.049% (0.59 mV), runs clean-04 and top-10 (0.042% on run top-09, 0.103% on the previous outline, run top-05)
      - its TopMetal2 pins
 
 Sizes
@@ -879,14 +883,14 @@ cells, as utilization does.
      - top-05
    * - top, this outline
      - 13,000
-     - 31,349
+     - 31,351
      - 2,576
-     - 349, 850
-     - 450,802 um2
-     - clean-04
+     - 349, 846
+     - 450,811 um2
+     - top-10
 
-Sequential cells include the clock gates and lockup latches. The sign-off command counts 32,548
-placed cells on the top of run clean-04, its tie and antenna cells included. For top-05 it counts
+Sequential cells include the clock gates and lockup latches. The sign-off command counts 32,546
+placed cells on the top of run top-10, its tie and antenna cells included. For top-05 it counts
 25,549 logic cells and 2,540 registers.
 
 At ``TREE_WIDTH`` 32 the partition is 19% under its estimate of 17,000 cells, because the

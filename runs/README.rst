@@ -239,6 +239,18 @@ the macros leave free.
      - 0
      - 0 (sign-off drc)
      - 450,802 um2 (sign-off)
+   * - `top-10 <top-10.rst>`_
+     - 2026-12-26
+     - 4579a5d, flow of clean-04 with the partition pin trim
+     - closing rounds 2 to 5 again on run clean-04's databases, the partition clock pins trimmed on
+       the extraction (0.022 ns apart, from 0.135 ns); top SIGNOFF PASS with record; own scripts
+       and make handoff passed
+     - +0.017 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 450,811 um2 (sign-off)
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,
 for example ``make picture-corr_part PICTURE_STAGE=3_place PICTURE=$PWD/runs/images/part-06_placed.png``.

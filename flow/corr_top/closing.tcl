@@ -198,3 +198,41 @@ proc ::isolate_weak_drivers {slack_max {min_span 100.0} {count 20}} {
     }
     utl::info FLW 982 "ECO: [dict size $done] weak drivers isolated"
 }
+
+# The partition clock pins are matched by the tree on placement estimates, but the router can detour a
+# trunk net: in run clean-04 the net to the southern pair ran 734 um of wire for a 460 um span, 685 ohm
+# against 363 on the northern twin, and the southern pins landed 0.135 ns after the northern ones.
+# Here the pins are read on the extraction, and each one early by more than half a stage gets buffer
+# stages ahead of the buffer that drives it, placed beside that buffer.
+set ::pin_trim_index 0
+
+proc ::trim_partition_pins {{stage_delay 0.12}} {
+    set block [ord::get_db_block]
+    unset_timing_derate
+    set arrivals [dict create]
+    foreach pin [get_pins u_part*/clk_core] {
+        dict set arrivals [get_full_name $pin] [expr {[get_property $pin arrival_max_rise]}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set inserted 0
+    dict for {name arrival} $arrivals {
+        set stages [expr {int(($latest - $arrival) / $stage_delay + 0.5)}]
+        utl::info FLW 983 [format "ECO: %s clocked at %.3f ns, %.3f ns before the latest pin, %d stages" \
+            $name $arrival [expr {$latest - $arrival}] $stages]
+        if {$stages < 1} continue
+        set net [get_nets -of_objects [get_pins $name]]
+        set driver [[[$block findNet [get_full_name $net]] getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set input [get_pins "[$driver getName]/A"]
+            insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $input] -load_pins $input \
+                -location [list [::microns $x] [::microns $y]] \
+                -buffer_name clktrim_[incr ::pin_trim_index] -net_name clktrim_net_$::pin_trim_index
+            set driver [$block findInst clktrim_$::pin_trim_index]
+            incr inserted
+        }
+    }
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
+    return $inserted
+}

@@ -78,6 +78,7 @@ if {$::env(ECO_HOLD_MARGIN) ne "none"} {
 }
 if {$::env(ECO_PARASITICS) eq "max_rc"} {
     ::split_long_wires sg13g2_buf_16 600.0 50 $::env(ECO_SETUP_MARGIN)
+    ::trim_partition_pins
     if {[info exists ::env(ECO_ISOLATE)] && $::env(ECO_ISOLATE) eq "1"} {
         ::isolate_weak_drivers $::env(ECO_SETUP_MARGIN)
     }

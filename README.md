@@ -16,59 +16,56 @@ canceller and clock generation and the buses to each partition's west pins, and 
 under `u_part3` with lanes 0 and 1, the report formatter and lanes 2 and 3. The placed picture is
 `runs/images/top-08_placed.png`.
 
-**State: both levels give SIGNOFF PASS on layouts that the committed flow rebuilds from a fresh
-clone; release 1.0 is not declared.** `make signoff` from a fresh clone of commit 6291821 (run
-clean-04, 171 minutes) rebuilt the partition of run part-08 exactly and a top that passes every
-check of the sign-off command but `record` (whose figures were then those of run top-09, an earlier
-layout) and every own script: crossing skew at most 0.270 ns, clk_core domain skew 0.412 ns,
-flat timing in both modes at both corners. The top's figures of that layout were then recorded
-with `signoff run --record` (SIGNOFF PASS, `runs/signoff.csv` by commit 40992d7; `--release`
-then passed too), and `make handoff` in the same clone wrote every view and passed its
-read-back (see `runs/clean-04.rst`). What keeps the release back:
+**State: both levels give SIGNOFF PASS; release 1.0 is not declared yet.** `make signoff` from a
+fresh clone of commit 6291821 (run clean-04, 171 minutes) rebuilt the partition of run part-08
+exactly and a top that passes every check of the sign-off command but `record` (whose figures were
+then those of an earlier layout) and every own script; its figures were then recorded
+(`runs/signoff.csv`, commit 40992d7), `signoff run --release` passed at both levels and `make
+handoff` passed its read-back (`runs/clean-04.rst`). Run top-10 then repeated the ECO's closing
+rounds on those databases with the partition clock pins trimmed on the extraction: 0.022 ns apart
+in place of 0.135 ns, within the plan's 0.05 ns, and the top again SIGNOFF PASS, `record`
+included, with every own script and `make handoff` passing (`runs/top-10.rst`). What keeps the
+release back:
 
 - the release bar asks for a clean `make signoff` and `make handoff` at the release commit, with
-  every check passing; run clean-04 predates the recorded figures, so its `record` failed, and the
-  run at the commit that holds them has not been made;
-- the partition clock pins are matched within 0.135 ns on the routed top, against the plan's
-  0.05 ns (the tree matches them within 0.002 ns on its estimates); the crossing and domain skew
-  limits that the match serves are met;
-- the stricter antenna deck marks four gate sites on the top at up to 207.8, under the 220 that
+  every check passing; that run has not been made at the commit that carries the trim;
+- the stricter antenna deck marks five gate sites on the top at up to 207.8, under the 220 that
   the closing notes allow but over the kit's 200.
 
 The signed layout of run top-09 came from scripts before commit 62b4ac9 and missed the clk_core
-domain skew (0.878 ns); it is superseded by the layout of run clean-04.
+domain skew (0.878 ns); it is superseded.
 
 ## Targets and measured results
 
-Figures of the top are from the layout of run clean-04 (`make signoff` from a fresh clone of
-commit 6291821); those of the partition from run part-08, which runs clean-03 and clean-04 rebuilt
-exactly. "sign-off" marks a figure of the sign-off command's run, "scripts" one of `make
+Figures of the top are from the layout of run top-10 (the closing rounds of the flow at this
+commit, on the databases of run clean-04, a clean rebuild of commit 6291821); those of the
+partition from run part-08, which runs clean-03 and clean-04 rebuilt exactly. "sign-off" marks a figure of the sign-off command's run, "scripts" one of `make
 signoff-scripts` on the same layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 115.2 MHz, every mode and corner, 5% OCV | setup +1.211 ns, hold +0.054 ns; SIGNOFF PASS (also `--release`) | part-08, clean-04 |
-| clock, top | the same | setup +0.017 ns, hold +0.057 ns (sign-off); in the clean run every check passed but `record`; recorded after it, then SIGNOFF PASS (also `--release`) | clean-04 |
-| crossing skew | 0.5 ns at every synchronous crossing, positive slack at both corners | at most 0.270 ns slow, 0.150 ns fast, all slacks positive (scripts) | clean-04 |
-| domain skew | 0.6 ns | clk_core 0.412 ns slow (0.508 ns in shift mode), 0.250 ns fast; clk_div2 0.377 ns; clk_div4 0.175 ns; pclk 0.059 ns (scripts) | clean-04 |
-| insertion delay | 5.1 ns | 3.347 ns slow, 1.555 ns fast (scripts) | clean-04 |
-| partition clock pins | matched within 0.05 ns (latency plan) | 1.839 to 1.974 ns, 0.135 ns apart (slow, extraction at maximum RC; missed) | clean-04 |
-| port skew | 0.5 ns at port registers | 0.192 ns (sign-off) | clean-04 |
+| clock, top | the same | setup +0.017 ns, hold +0.057 ns; SIGNOFF PASS with `record` (sign-off) | top-10 |
+| crossing skew | 0.5 ns at every synchronous crossing, positive slack at both corners | at most 0.239 ns slow, 0.151 ns fast, all slacks positive (scripts) | top-10 |
+| domain skew | 0.6 ns | clk_core 0.409 ns slow (0.512 ns in shift mode), 0.248 ns fast; clk_div2 0.377 ns; clk_div4 0.175 ns; pclk 0.059 ns (scripts) | top-10 |
+| insertion delay | 5.1 ns | 3.345 ns slow, 1.554 ns fast (scripts) | top-10 |
+| partition clock pins | matched within 0.05 ns (latency plan) | 1.950 to 1.972 ns, 0.022 ns apart (slow, extraction at maximum RC) | top-10 |
+| port skew | 0.5 ns at port registers | 0.194 ns (sign-off) | top-10 |
 | throughput | 533.34 cycles a block, 512-cycle pass, no drops | 533.33, 512, 0 | bench `test=workload` (sign-off) |
-| outline, top | rectangle of about 2.5:1 | 1,572.48 x 3,931.20 um, 2.50:1 (scripts) | clean-04 |
-| die area | partition at most 1,251,000 um2, top at most 6,200,000 um2 | 1,249,055 um2 and 6,181,733 um2 (sign-off) | part-08, clean-04 |
-| column and band | about 43% and 62% | 36.5% and 62.6% (scripts) | clean-04 |
+| outline, top | rectangle of about 2.5:1 | 1,572.48 x 3,931.20 um, 2.50:1 (scripts) | top-10 |
+| die area | partition at most 1,251,000 um2, top at most 6,200,000 um2 | 1,249,055 um2 and 6,181,733 um2 (sign-off) | part-08, top-10 |
+| column and band | about 43% and 62% | 36.5% and 62.6% (scripts) | top-10 |
 | partition utilization | 52% | 51.8% (cell area 301,334 um2 over 582,068 um2 free) | part-08 |
 | partition clock tree | 1.3 ns plus or minus 0.1 ns from its pin | mean 1.345 ns (slow), skew 0.230 ns | part-08 |
-| channels between partitions | 30 um at most | 20.16 um | clean-04 |
-| stricter antenna deck (closing notes) | no mark above 220, aim 200 | partition: no mark; top: 78 items at four gate sites, at most 207.8, none above 220 | part-08, clean-04 |
-| static IR drop | 1.5% per level | partition 0.029%, top 0.049% (sign-off) | part-08, clean-04 |
-| DRC, LVS | clean, no waiver | clean at both levels (sign-off) | part-08, clean-04 |
-| cells as placed | about 17,000 a partition and 13,000 at the top | 14,621 a partition; 32,548 at the top (2,540 registers), cell area 450,802 um2 | part-08, clean-04 |
-| power (workload, typical) | | partition 8.16 mW, top 39.6 mW with the partitions' SRAMs | part-08, clean-04 |
+| channels between partitions | 30 um at most | 20.16 um | top-10 |
+| stricter antenna deck (closing notes) | no mark above 220, aim 200 | partition: no mark; top: 88 items at five gate sites, at most 207.8, none above 220 | part-08, top-10 |
+| static IR drop | 1.5% per level | partition 0.029%, top 0.049% (sign-off) | part-08, top-10 |
+| DRC, LVS | clean, no waiver | clean at both levels (sign-off) | part-08, top-10 |
+| cells as placed | about 17,000 a partition and 13,000 at the top | 14,621 a partition; 32,546 at the top (2,540 registers), cell area 450,811 um2 | part-08, top-10 |
+| power (workload, typical) | | partition 8.16 mW, top 39.6 mW with the partitions' SRAMs | part-08, top-10 |
 
 The five worst setup paths of each level at the slow corner, and what limits them, are in
-`runs/clean-04.rst` and `runs/part-08.rst`.
+`runs/top-10.rst` and `runs/part-08.rst`.
 
 ## What is closed and what is open
 
@@ -88,23 +85,22 @@ Closed:
   layout (`flow/corr_top/clock_rc.tcl`, `scripts/fit_clock_rc.tcl`) with a planned 0.2 ns offset
   on the canceller's residual registers, and the ECO in five rounds: one on placement estimates
   with hold repair, then four closing rounds on an extraction at sign-off's maximum RC in a
-  one-corner session (`flow/corr_top/closing.tcl`). From a fresh clone (run clean-04): every check
-  of the sign-off command but `record`, and every own script, pass; crossing skew and domain skew
-  are met with margin (0.270 ns and 0.412 ns at the slow corner).
+  one-corner session (`flow/corr_top/closing.tcl`), where the partition clock pins are also
+  trimmed on the extraction (run top-10: 0.022 ns apart). From a fresh clone (run clean-04): every
+  check of the sign-off command but `record`, and every own script, pass. On run top-10 the top
+  gives SIGNOFF PASS with `record`; crossing skew and domain skew are met with margin (0.239 ns and
+  0.409 ns at the slow corner).
 - The layout-target script (ratio, die area, column and band utilization) and the floorplan check
   (pin spacing) pass on the clean top; each was seen to fail on a bad input.
 
 Open:
 
-- Release 1.0: the clean `make signoff` and `make handoff` at the commit that holds the recorded
-  figures of run clean-04 have not been run; the release is declared only on that run.
-- The partition clock pins land 0.135 ns apart on the routed top (1.839 to 1.974 ns), against the
-  plan's match within 0.05 ns: the trim matches them on placement estimates, and the two southern
-  partitions' branch reads later once routed. The crossing and domain skew limits are met.
+- Release 1.0: the clean `make signoff` and `make handoff` at the commit that carries the
+  partition pin trim have not been run; the release is declared only on that run.
 - Setup slack of the top at the slow corner is +0.017 ns, on the canceller's residual path (16.5
   ns of logic in a 17.36 ns clk_div2 cycle); a change anywhere near the canceller can take it
   negative again.
-- Stricter antenna deck on the top: 78 items at four gate sites, at most 207.8, under the 220 that
+- Stricter antenna deck on the top: 88 items at five gate sites, at most 207.8, under the 220 that
   the closing notes allow but over the kit's 200.
 - The top is over its planned cell count; the savings named in `runs/trial_synthesis.rst` are not
   taken.
