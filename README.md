@@ -16,41 +16,39 @@ canceller and clock generation and the buses to each partition's west pins, and 
 under `u_part3` with lanes 0 and 1, the report formatter and lanes 2 and 3. The placed picture is
 `runs/images/top-08_placed.png`.
 
-**State: both levels give SIGNOFF PASS; release 1.0 is not declared yet.** `make signoff` from a
-fresh clone of commit 6291821 (run clean-04, 171 minutes) rebuilt the partition of run part-08
-exactly and a top that passes every check of the sign-off command but `record` (whose figures were
-then those of an earlier layout) and every own script; its figures were then recorded
-(`runs/signoff.csv`, commit 40992d7), `signoff run --release` passed at both levels and `make
-handoff` passed its read-back (`runs/clean-04.rst`). Run top-10 then repeated the ECO's closing
-rounds on those databases with the partition clock pins trimmed on the extraction: 0.022 ns apart
-in place of 0.135 ns, within the plan's 0.05 ns, and the top again SIGNOFF PASS, `record`
-included, with every own script and `make handoff` passing (`runs/top-10.rst`). What keeps the
-release back:
+**Release 1.0 is commit dc13dbb.** `make signoff` from a fresh clone of that commit gave SIGNOFF
+PASS at both levels, `record` included, with every own script passing; `make handoff` in the same
+clone wrote every view and passed its read-back, and `signoff run --release` passed at both levels
+(run clean-05, `runs/clean-05.rst`). Its layouts equal those of run clean-04, and its documents
+describe them.
 
-- the release bar asks for a clean `make signoff` and `make handoff` at the release commit, with
-  every check passing; that run has not been made at the commit that carries the trim;
-- the stricter antenna deck marks five gate sites on the top at up to 207.8, under the 220 that
-  the closing notes allow but over the kit's 200.
+Since the release, the ECO's closing rounds also trim the partition clock pins on their extraction
+(commit b4d4bfc, run top-10): the pins land 0.022 ns apart in place of 0.135 ns, within the plan's
+0.05 ns, and the top again gives SIGNOFF PASS with `record`, its own scripts and `make handoff`
+passing (`runs/top-10.rst`). That run repeated the closing rounds on run clean-04's databases; the
+clean `make signoff` of commit b4d4bfc is not recorded yet. The table below gives the figures of
+run top-10, with release 1.0's in parentheses where they differ.
 
 The signed layout of run top-09 came from scripts before commit 62b4ac9 and missed the clk_core
 domain skew (0.878 ns); it is superseded.
 
 ## Targets and measured results
 
-Figures of the top are from the layout of run top-10 (the closing rounds of the flow at this
-commit, on the databases of run clean-04, a clean rebuild of commit 6291821); those of the
-partition from run part-08, which runs clean-03 and clean-04 rebuilt exactly. "sign-off" marks a figure of the sign-off command's run, "scripts" one of `make
+Figures of the top are from the layout of run top-10 (the closing rounds of commit b4d4bfc's flow on
+the databases of run clean-04), with those of release 1.0 (runs clean-04 and clean-05, equal) in
+parentheses where they differ; those of the partition from run part-08, which runs clean-03,
+clean-04 and clean-05 rebuilt exactly. "sign-off" marks a figure of the sign-off command's run, "scripts" one of `make
 signoff-scripts` on the same layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 115.2 MHz, every mode and corner, 5% OCV | setup +1.211 ns, hold +0.054 ns; SIGNOFF PASS (also `--release`) | part-08, clean-04 |
-| clock, top | the same | setup +0.017 ns, hold +0.057 ns; SIGNOFF PASS with `record` (sign-off) | top-10 |
-| crossing skew | 0.5 ns at every synchronous crossing, positive slack at both corners | at most 0.239 ns slow, 0.151 ns fast, all slacks positive (scripts) | top-10 |
-| domain skew | 0.6 ns | clk_core 0.409 ns slow (0.512 ns in shift mode), 0.248 ns fast; clk_div2 0.377 ns; clk_div4 0.175 ns; pclk 0.059 ns (scripts) | top-10 |
-| insertion delay | 5.1 ns | 3.345 ns slow, 1.554 ns fast (scripts) | top-10 |
-| partition clock pins | matched within 0.05 ns (latency plan) | 1.950 to 1.972 ns, 0.022 ns apart (slow, extraction at maximum RC) | top-10 |
-| port skew | 0.5 ns at port registers | 0.194 ns (sign-off) | top-10 |
+| clock, partition | 115.2 MHz, every mode and corner, 5% OCV | setup +1.211 ns, hold +0.054 ns; SIGNOFF PASS (also `--release`) | part-08, clean-05 |
+| clock, top | the same | setup +0.017 ns, hold +0.057 ns; SIGNOFF PASS with `record` (sign-off); release 1.0 the same, also `--release` | top-10, clean-05 |
+| crossing skew | 0.5 ns at every synchronous crossing, positive slack at both corners | at most 0.239 ns slow (0.270 ns), 0.151 ns fast (0.150 ns), all slacks positive (scripts) | top-10 (clean-05) |
+| domain skew | 0.6 ns | clk_core 0.409 ns slow (0.412 ns), 0.512 ns in shift mode (0.508 ns), 0.248 ns fast (0.250 ns); clk_div2 0.377 ns; clk_div4 0.175 ns; pclk 0.059 ns (scripts) | top-10 (clean-05) |
+| insertion delay | 5.1 ns | 3.345 ns slow (3.347 ns), 1.554 ns fast (1.555 ns) (scripts) | top-10 (clean-05) |
+| partition clock pins | matched within 0.05 ns (latency plan) | 1.950 to 1.972 ns, 0.022 ns apart (1.839 to 1.974 ns, 0.135 ns apart, missed; slow, extraction at maximum RC) | top-10 (clean-05) |
+| port skew | 0.5 ns at port registers | 0.194 ns (0.192 ns) (sign-off) | top-10 (clean-05) |
 | throughput | 533.34 cycles a block, 512-cycle pass, no drops | 533.33, 512, 0 | bench `test=workload` (sign-off) |
 | outline, top | rectangle of about 2.5:1 | 1,572.48 x 3,931.20 um, 2.50:1 (scripts) | top-10 |
 | die area | partition at most 1,251,000 um2, top at most 6,200,000 um2 | 1,249,055 um2 and 6,181,733 um2 (sign-off) | part-08, top-10 |
@@ -58,10 +56,10 @@ signoff-scripts` on the same layout.
 | partition utilization | 52% | 51.8% (cell area 301,334 um2 over 582,068 um2 free) | part-08 |
 | partition clock tree | 1.3 ns plus or minus 0.1 ns from its pin | mean 1.345 ns (slow), skew 0.230 ns | part-08 |
 | channels between partitions | 30 um at most | 20.16 um | top-10 |
-| stricter antenna deck (closing notes) | no mark above 220, aim 200 | partition: no mark; top: 88 items at five gate sites, at most 207.8, none above 220 | part-08, top-10 |
+| stricter antenna deck (closing notes) | no mark above 220, aim 200 | partition: no mark; top: 88 items at five gate sites (78 at four), at most 207.8, none above 220 | part-08, top-10 (clean-04) |
 | static IR drop | 1.5% per level | partition 0.029%, top 0.049% (sign-off) | part-08, top-10 |
 | DRC, LVS | clean, no waiver | clean at both levels (sign-off) | part-08, top-10 |
-| cells as placed | about 17,000 a partition and 13,000 at the top | 14,621 a partition; 32,546 at the top (2,540 registers), cell area 450,811 um2 | part-08, top-10 |
+| cells as placed | about 17,000 a partition and 13,000 at the top | 14,621 a partition; 32,546 at the top (32,548) with 2,540 registers, cell area 450,811 um2 (450,802 um2) | part-08, top-10 (clean-05) |
 | power (workload, typical) | | partition 8.16 mW, top 39.6 mW with the partitions' SRAMs | part-08, top-10 |
 
 The five worst setup paths of each level at the slow corner, and what limits them, are in
@@ -77,9 +75,12 @@ Closed:
   specification's queries (the `xing_` prefix or a synchronizer instance); the crossing report fails
   on any other, and was seen to fail on the top-05 netlist. The self-checking bench passes at both
   levels.
+- Release 1.0 (commit dc13dbb): a clean `make signoff` and `make handoff` from a fresh clone, SIGNOFF
+  PASS at both levels with `record`, every own script and the read-back passing, and `signoff run
+  --release` passing at both levels (run clean-05).
 - The partition from RTL to GDS, ECO with a diode beside every driven SRAM input, views, SIGNOFF
-  PASS with recorded figures (run part-08, rebuilt exactly by runs clean-03 and clean-04) and its
-  release bars (`signoff run --release`, in `runs/top-09.rst`).
+  PASS with recorded figures (run part-08, rebuilt exactly by runs clean-03 to clean-05) and its
+  release bars (runs top-09 and clean-05).
 - The top at 2.50:1: column and peak band, per-slice placement of the lanes, a global route with
   no overflow (runs top-07, top-08), the clock tree on placement estimates fitted to the routed
   layout (`flow/corr_top/clock_rc.tcl`, `scripts/fit_clock_rc.tcl`) with a planned 0.2 ns offset
@@ -95,8 +96,10 @@ Closed:
 
 Open:
 
-- Release 1.0: the clean `make signoff` and `make handoff` at the commit that carries the
-  partition pin trim have not been run; the release is declared only on that run.
+- The clean `make signoff` and `make handoff` of commit b4d4bfc, which carries the partition pin
+  trim, are not recorded; a release of it waits for that run. In release 1.0 the partition clock
+  pins land 0.135 ns apart against the plan's 0.05 ns (the skew limits that the match serves are
+  met).
 - Setup slack of the top at the slow corner is +0.017 ns, on the canceller's residual path (16.5
   ns of logic in a 17.36 ns clk_div2 cycle); a change anywhere near the canceller can take it
   negative again.
