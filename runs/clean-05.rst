@@ -55,6 +55,6 @@ Then, in the same clone, each release bar with its own output folder:
      note: the kit's extra rules were not run: this is a release of over 10,000 cells
 
 The lock check had nothing to compare in the clone, which sits outside the project's checkout; the
-landing checks compare it. Commit dc13dbb is release 1.0. Its stricter antenna result is that of
-run clean-04's GDS, which this run rebuilt with the same figures; the deck was not run again on
-this clone's GDS.
+landing checks compare it. Commit dc13dbb is release 1.0. The top's final DEF is byte for byte that
+of run clean-04 (equal SHA-256), so the stricter antenna result of run clean-04 holds for it; the
+deck was not run again on this clone's GDS.
