@@ -400,10 +400,9 @@ clone in runs clean-03 and clean-04). The top of run top-10, the closing rounds 
 pin trim on the databases of run clean-04, gives SIGNOFF PASS with ``record``, and the views of this
 document's read-back table come from ``make handoff`` in that clone. Open:
 
-- Release 1.0 is commit dc13dbb (run clean-05). Its views and these notes at that commit describe
-  the layouts of run clean-04, which run clean-05 rebuilt exactly. The figures above are those of
-  run top-10, which adds the partition pin trim; the clean ``make signoff`` of that flow is not
-  recorded, so no release carries it yet.
+- Release 1.1 is commit b4d4bfc (run clean-06), whose layouts are those of run top-10 and whose
+  figures this document gives. Release 1.0 is commit dc13dbb (run clean-05), whose notes at that
+  commit describe the layouts of run clean-04.
 - The top's setup slack at the slow corner is +0.017 ns, on the canceller's residual path.
 - The stricter antenna deck marks five gate sites of the top at up to 207.8, under 220 but over the
   kit's 200.

@@ -263,6 +263,18 @@ the macros leave free.
      - 0
      - 0 (sign-off drc)
      - 450,802 um2 (sign-off)
+   * - `clean-06 <clean-06.rst>`_
+     - 2026-12-26
+     - 4579a5d, commit b4d4bfc
+     - make signoff from a fresh clone (200 minutes) with the partition pin trim: SIGNOFF PASS at
+       both levels, record included; every own script passed; the top equals run top-10; make
+       handoff read-back passed; signoff run --release passed at both levels: release 1.1
+     - +0.017 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 450,811 um2 (sign-off)
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,
 for example ``make picture-corr_part PICTURE_STAGE=3_place PICTURE=$PWD/runs/images/part-06_placed.png``.

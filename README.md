@@ -22,20 +22,21 @@ clone wrote every view and passed its read-back, and `signoff run --release` pas
 (run clean-05, `runs/clean-05.rst`). Its layouts equal those of run clean-04, and its documents
 describe them.
 
-Since the release, the ECO's closing rounds also trim the partition clock pins on their extraction
-(commit b4d4bfc, run top-10): the pins land 0.022 ns apart in place of 0.135 ns, within the plan's
-0.05 ns, and the top again gives SIGNOFF PASS with `record`, its own scripts and `make handoff`
-passing (`runs/top-10.rst`). That run repeated the closing rounds on run clean-04's databases; the
-clean `make signoff` of commit b4d4bfc is not recorded yet. The table below gives the figures of
-run top-10, with release 1.0's in parentheses where they differ.
+**Release 1.1 is commit b4d4bfc**, which adds to the ECO's closing rounds a trim of the partition
+clock pins on their extraction (run top-10): the pins land 0.022 ns apart in place of 0.135 ns,
+within the plan's 0.05 ns. `make signoff` from a fresh clone of that commit (run clean-06, 200
+minutes) gave SIGNOFF PASS at both levels, `record` included, with every own script passing, and
+rebuilt run top-10's top byte for byte; `make handoff` passed its read-back and `signoff run
+--release` passed at both levels (`runs/clean-06.rst`). The table below gives the figures of release
+1.1 (runs top-10 and clean-06), with release 1.0's in parentheses where they differ.
 
 The signed layout of run top-09 came from scripts before commit 62b4ac9 and missed the clk_core
 domain skew (0.878 ns); it is superseded.
 
 ## Targets and measured results
 
-Figures of the top are from the layout of run top-10 (the closing rounds of commit b4d4bfc's flow on
-the databases of run clean-04), with those of release 1.0 (runs clean-04 and clean-05, equal) in
+Figures of the top are from the layout of release 1.1 (run top-10, rebuilt exactly by run clean-06
+from a fresh clone of commit b4d4bfc), with those of release 1.0 (runs clean-04 and clean-05, equal) in
 parentheses where they differ; those of the partition from run part-08, which runs clean-03,
 clean-04 and clean-05 rebuilt exactly. "sign-off" marks a figure of the sign-off command's run, "scripts" one of `make
 signoff-scripts` on the same layout.
@@ -75,9 +76,10 @@ Closed:
   specification's queries (the `xing_` prefix or a synchronizer instance); the crossing report fails
   on any other, and was seen to fail on the top-05 netlist. The self-checking bench passes at both
   levels.
-- Release 1.0 (commit dc13dbb): a clean `make signoff` and `make handoff` from a fresh clone, SIGNOFF
-  PASS at both levels with `record`, every own script and the read-back passing, and `signoff run
-  --release` passing at both levels (run clean-05).
+- Releases 1.0 (commit dc13dbb, run clean-05) and 1.1 (commit b4d4bfc, run clean-06): each a clean
+  `make signoff` and `make handoff` from a fresh clone, SIGNOFF PASS at both levels with `record`,
+  every own script and the read-back passing, and `signoff run --release` passing at both levels.
+  Release 1.1 adds the partition clock pin trim.
 - The partition from RTL to GDS, ECO with a diode beside every driven SRAM input, views, SIGNOFF
   PASS with recorded figures (run part-08, rebuilt exactly by runs clean-03 to clean-05) and its
   release bars (runs top-09 and clean-05).
@@ -96,10 +98,8 @@ Closed:
 
 Open:
 
-- The clean `make signoff` and `make handoff` of commit b4d4bfc, which carries the partition pin
-  trim, are not recorded; a release of it waits for that run. In release 1.0 the partition clock
-  pins land 0.135 ns apart against the plan's 0.05 ns (the skew limits that the match serves are
-  met).
+- Release 1.0 keeps the partition clock pins 0.135 ns apart against the plan's 0.05 ns (the skew
+  limits that the match serves are met); release 1.1 matches them within 0.022 ns.
 - Setup slack of the top at the slow corner is +0.017 ns, on the canceller's residual path (16.5
   ns of logic in a 17.36 ns clk_div2 cycle); a change anywhere near the canceller can take it
   negative again.
