@@ -33,28 +33,28 @@ module peak_lane #(
     if (!rst_n) begin
       xing_dump_valid <= 1'b0;
       xing_dump_sof <= 1'b0;
-      xing_set_shift <= 5'd0;
     end else begin
       xing_dump_valid <= dump_valid;
       xing_dump_sof <= dump_sof;
-      xing_set_shift <= peak_shift;
     end
   end
 
-  // The dump word is used only while its captured valid is high.
+  // The dump word and the shift are used only while the captured valid is high.
   always_ff @(posedge clk) begin
     xing_dump_data <= dump_data;
+    xing_set_shift <= peak_shift;
   end
 
-  // lane clock, running from the first dump word until the pipeline is empty
+  // lane clock, running from the first dump word until the last search ends
   logic lane_clk;
   logic valid1;
   logic valid2;
   logic valid3;
+  logic searching;
 
   clock_gate u_gate_lane (
     .clk      (clk),
-    .enable   (xing_dump_valid | valid1 | valid2 | valid3),
+    .enable   (xing_dump_valid | valid1 | valid2 | searching),
     .scan_en  (scan_en),
     .clk_gated(lane_clk)
   );
@@ -71,9 +71,13 @@ module peak_lane #(
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_dump <= 1'b0;
-      word_count <= '0;
     end else if (word_taken) begin
       in_dump <= (word_index != LAST_WORD);
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (word_taken) begin
       word_count <= word_index + 1'b1;
     end
   end
@@ -84,7 +88,6 @@ module peak_lane #(
   logic signed [15:0] value1;
   logic        [1:0]  slot1;
   logic        [8:0]  delay1;
-  logic               first1;
   logic               last1;
 
   assign shifted = $signed(xing_dump_data) >>> xing_set_shift;
@@ -108,7 +111,6 @@ module peak_lane #(
     end
     slot1 <= word_index[1:0];
     delay1 <= 9'(word_index >> 2);
-    first1 <= xing_dump_sof;
     last1 <= (word_index == LAST_WORD);
   end
 
@@ -140,7 +142,6 @@ module peak_lane #(
   logic [31:0] square2;
   logic [1:0]  slot2;
   logic [8:0]  delay2;
-  logic        first2;
   logic        last2;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
@@ -155,7 +156,6 @@ module peak_lane #(
     square2 <= square(value1);
     slot2 <= slot1;
     delay2 <= delay1;
-    first2 <= first1;
     last2 <= last1;
   end
 
@@ -167,21 +167,14 @@ module peak_lane #(
   logic        candidate_bin;
   logic [8:0]  candidate_delay;
   logic        candidate_last;
-  logic        clear_list;
 
   assign power_sum = half_power + square2;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid3 <= 1'b0;
-      clear_list <= 1'b0;
     end else begin
       valid3 <= valid2 & (slot2 == 2'd3);
-      if (valid2 & first2) begin
-        clear_list <= 1'b1;
-      end else if (valid3) begin
-        clear_list <= 1'b0;
-      end
     end
   end
 
@@ -225,56 +218,81 @@ module peak_lane #(
     candidate_last <= last2;
   end
 
-  // stage 4: four strongest delays, an equal power goes behind
+  // stage 4: four strongest delays, one place a cycle, an equal power goes behind
+  // A candidate registered at edge t is compared with place k after edge t+k and inserted there
+  // at edge t+k+1. After the last candidate report_ready rises at t+1 and the formatter registers
+  // peak k's power word at edge t+3+2k at the earliest, so an insertion always lands first.
   logic [31:0] peak_power [4];
   logic        peak_bin [4];
   logic [8:0]  peak_delay [4];
   logic [3:0]  peak_valid;
-  logic [3:0]  listed;
-  logic [3:0]  keep;
-  logic [3:0]  insert;
+  logic [1:0]  place;
+  logic        first;
+  logic        weaker;
+  logic        insert;
+  logic [3:0]  written;
 
-  assign listed = peak_valid & ~{4{clear_list}};
-
-  for (genvar k = 0; k < 4; k++) begin : g_compare
-    assign keep[k] = listed[k] & (peak_power[k] >= candidate_power);
-  end
-
-  assign insert = ~keep & {keep[2:0], 1'b1};
+  assign searching = valid3 | (place != 2'd0);
+  assign first = (candidate_delay == 9'd0);
+  assign weaker = first | ~peak_valid[place] | (candidate_power > peak_power[place]);
+  assign insert = searching & weaker;
+  assign written = {4{insert}} & (4'b1111 << place);
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      peak_valid <= 4'd0;
-    end else if (valid3) begin
-      peak_valid <= {listed[2:0], 1'b1};
+      place <= 2'd0;
+    end else if (searching & ~weaker) begin
+      place <= place + 2'd1;
+    end else begin
+      place <= 2'd0;
     end
   end
 
+  // The candidate of delay 0 starts a new list, so the flags need no reset.
+  always_ff @(posedge lane_clk) begin
+    if (insert) begin
+      peak_valid <= {peak_valid[2:0] & ~{3{first}}, 1'b1};
+    end
+  end
+
+  // insert at place, weaker entries move down
   // The list is also the report buffer and holds until the next dump begins.
-  logic list_clk;
+  for (genvar k = 0; k < 4; k++) begin : g_list
+    logic        entry_clk;
+    logic [31:0] power;
+    logic        bin;
+    logic [8:0]  delay;
 
-  clock_gate u_gate_list (
-    .clk      (clk),
-    .enable   (valid3),
-    .scan_en  (scan_en),
-    .clk_gated(list_clk)
-  );
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (written[k]),
+      .scan_en  (scan_en),
+      .clk_gated(entry_clk)
+    );
 
-  always_ff @(posedge list_clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (insert[k]) begin
-        peak_power[k] <= candidate_power;
-        peak_bin[k] <= candidate_bin;
-        peak_delay[k] <= candidate_delay;
+    if (k == 0) begin : g_head
+      always_ff @(posedge entry_clk) begin
+        power <= candidate_power;
+        bin <= candidate_bin;
+        delay <= candidate_delay;
+      end
+    end else begin : g_tail
+      always_ff @(posedge entry_clk) begin
+        if (place == 2'(k)) begin
+          power <= candidate_power;
+          bin <= candidate_bin;
+          delay <= candidate_delay;
+        end else begin
+          power <= peak_power[k-1];
+          bin <= peak_bin[k-1];
+          delay <= peak_delay[k-1];
+        end
       end
     end
-    for (int k = 1; k < 4; k++) begin
-      if (!keep[k] && !insert[k]) begin
-        peak_power[k] <= peak_power[k-1];
-        peak_bin[k] <= peak_bin[k-1];
-        peak_delay[k] <= peak_delay[k-1];
-      end
-    end
+
+    assign peak_power[k] = power;
+    assign peak_bin[k] = bin;
+    assign peak_delay[k] = delay;
   end
 
   // report queue, one report a dump
