@@ -188,13 +188,10 @@ proc ::build_domain {net {skip {}}} {
 }
 
 # Useful skew: registers by instance name and the offset (ns) by which their taps land after the
-# branch's target. The canceller's residual output registers end its longest path, a 16x12 complex
-# product and the residual in one clk_div2 cycle, which missed setup by 0.116 ns at the slow corner
-# on a tree balanced without offset (trial of this script on run clean-02's placement: capture at
-# 3.01 ns against launch at 3.32 ns, with the derate). Their own paths, to the partitions' res_
-# inputs, kept 4.0 ns of setup slack there, and at 3.4 ns they stay in the plan's band for crossing
-# registers. Hold into them is repaired after the tree, as for every register.
-set ::late_sinks {u_canceller.xing_res_[iq]* 0.2}
+# branch's target. None is planned: every register lands at its branch's target. Release 1.1 clocked
+# the canceller's residual output registers 0.2 ns late for its step 2 path, which the carry-save
+# residual no longer needs.
+set ::late_sinks {}
 set ::tap_offsets {}
 
 set ::leaf_masters {sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_16}
