@@ -20,6 +20,8 @@
     "rtl/corr_part.sv",
     "rtl/clock_gen.sv",
     "rtl/input_stage.sv",
+    "rtl/canceller_products.sv",
+    "rtl/residual_quantizer.sv",
     "rtl/host_canceller.sv",
     "rtl/peak_lane.sv",
     "rtl/report_formatter.sv",

@@ -308,8 +308,12 @@ descending order of power. A new entry goes behind every entry of equal or great
 earlier delay wins a tie. The saturation flag of the report is set when any of the four values of
 any delay (I and Q of both bins) saturated in the shift. After word ``64 * W - 1`` the lane queues a report of nine words (a
 header, then a power word and a delay word for each peak, strongest first). A lane has one
-report buffer. Dumps of one partition are at least ``256 * W`` clk_core cycles apart and a report
-leaves in at most 36 clk_div4 cycles, so the buffer is always free when a dump ends.
+report buffer, the peak list itself, which the next dump's first delay clears. Every queued report
+has left within 40 clk_div4 cycles of its lane's last dump word (four reports of nine words, after
+the lane's pipeline). The end of a dump and the start of the partition's next dump are at least 128
+clk_div4 cycles apart, because a dwell of at least one block lies between them (32 samples, each at
+least 16 clk_core cycles after the last), so the buffer is always free when it is cleared. A lane
+fed a second dump sooner, which no partition can send, loses part of its first report.
 
 The formatter sends queued reports whole, one word per clk_div4 cycle with ``rpt_valid`` high,
 choosing lanes round robin: after lane ``n`` it takes the next pending lane in the order ``n + 1``,

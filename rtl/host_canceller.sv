@@ -85,7 +85,9 @@ module host_canceller (
 
   assign new_sample = xing_cap_toggle ^ seen_toggle;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The step flags and their copies beside the multipliers are kept, because synthesis merges
+  // registers with the same input into one, including a kept register with one that is not.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_toggle <= 1'b0;
       stage1 <= 1'b0;
@@ -123,80 +125,113 @@ module host_canceller (
   end
 
   // shared multipliers
-  // Step 2 forms g * h, step 3 e * conj(h) and step 4 e_i**2 + e_q**2, where each e is split
+  // Step 2 forms rx - g * h, step 3 e * conj(h) and step 4 e_i**2 + e_q**2, where each e is split
   // into e >>> 7 and its low seven bits so that the square fits the 16x12 operands. The second
-  // and third products take -e where a subtraction is needed, so both sums stay fixed.
+  // and third products take -e where steps 3 and 4 need a subtraction.
   logic signed [14:0] error_i;
   logic signed [14:0] error_q;
+  logic signed [15:0] gain_operand [4];
+  logic signed [15:0] error_operand [4];
+  logic signed [11:0] host_operand [4];
+  logic signed [11:0] square_operand [4];
+  logic               negate_stage2;
+  logic               sum_stage1;
   logic signed [15:0] mul_a [4];
   logic signed [11:0] mul_b [4];
-  logic signed [27:0] product [4];
+  logic signed [28:0] addend_real;
+  logic signed [28:0] addend_imag;
   logic signed [28:0] sum_real;
   logic signed [28:0] sum_imag;
 
-  always_comb begin
-    if (stage1) begin
-      mul_a[0] = xing_gain_i;
-      mul_a[1] = xing_gain_q;
-      mul_a[2] = xing_gain_i;
-      mul_a[3] = xing_gain_q;
-    end else begin
-      mul_a[0] = 16'(error_i);
-      mul_a[1] = -16'(error_q);
-      mul_a[2] = stage2 ? -16'(error_i) : 16'(error_i);
-      mul_a[3] = 16'(error_q);
-    end
-  end
+  assign gain_operand[0] = xing_gain_i;
+  assign gain_operand[1] = xing_gain_q;
+  assign gain_operand[2] = xing_gain_i;
+  assign gain_operand[3] = xing_gain_q;
+  assign error_operand[0] = 16'(error_i);
+  assign error_operand[1] = -16'(error_q);
+  assign error_operand[2] = negate_stage2 ? -16'(error_i) : 16'(error_i);
+  assign error_operand[3] = 16'(error_q);
+  assign host_operand[0] = sample_host_i;
+  assign host_operand[1] = sample_host_q;
+  assign host_operand[2] = sample_host_q;
+  assign host_operand[3] = sample_host_i;
+  assign square_operand[0] = 12'(signed'(error_i[14:7]));
+  assign square_operand[1] = 12'(signed'(error_q[14:7]));
+  assign square_operand[2] = {5'd0, error_i[6:0]};
+  assign square_operand[3] = {5'd0, error_q[6:0]};
 
-  always_comb begin
-    if (stage3) begin
-      mul_b[0] = 12'(signed'(error_i[14:7]));
-      mul_b[1] = 12'(signed'(error_q[14:7]));
-      mul_b[2] = {5'd0, error_i[6:0]};
-      mul_b[3] = {5'd0, error_q[6:0]};
-    end else begin
-      mul_b[0] = sample_host_i;
-      mul_b[1] = sample_host_q;
-      mul_b[2] = sample_host_q;
-      mul_b[3] = sample_host_i;
-    end
-  end
-
+  // operand selects with their own step flags
   for (genvar k = 0; k < 4; k++) begin : g_multiplier
-    assign product[k] = mul_a[k] * mul_b[k];
+    logic stage1_copy;
+    logic stage3_copy;
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage1_copy <= 1'b0;
+        stage3_copy <= 1'b0;
+      end else begin
+        stage1_copy <= new_sample;
+        stage3_copy <= stage2;
+      end
+    end
+
+    assign mul_a[k] = stage1_copy ? gain_operand[k] : error_operand[k];
+    assign mul_b[k] = stage3_copy ? square_operand[k] : host_operand[k];
   end
 
-  assign sum_real = 29'(product[0]) - 29'(product[1]);
-  assign sum_imag = 29'(product[2]) + 29'(product[3]);
+  // sign and addend selects
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      negate_stage2 <= 1'b0;
+      sum_stage1 <= 1'b0;
+    end else begin
+      negate_stage2 <= stage1;
+      sum_stage1 <= new_sample;
+    end
+  end
+
+  // The sum subtracts the product, so the released rounding floor((P + 2**13) / 2**14) becomes a
+  // ceiling, and the constant 2**13 - 1 keeps every residual bit for bit.
+  assign addend_real = sum_stage1 ? {15'(sample_rx_i), 14'h1FFF} : 29'd0;
+  assign addend_imag = sum_stage1 ? {15'(sample_rx_q), 14'h1FFF} : 29'd0;
+
+  canceller_products u_products (
+    .a0         (mul_a[0]),
+    .a1         (mul_a[1]),
+    .a2         (mul_a[2]),
+    .a3         (mul_a[3]),
+    .b0         (mul_b[0]),
+    .b1         (mul_b[1]),
+    .b2         (mul_b[2]),
+    .b3         (mul_b[3]),
+    .subtract   (sum_stage1),
+    .addend_real(addend_real),
+    .addend_imag(addend_imag),
+    .sum_real   (sum_real),
+    .sum_imag   (sum_imag)
+  );
 
   // step 2: residual and quantizer
-  logic signed [14:0] estimate_i;
-  logic signed [14:0] estimate_q;
   logic signed [14:0] residual_i;
   logic signed [14:0] residual_q;
   logic signed [3:0]  level_i;
   logic signed [3:0]  level_q;
   logic               clk_residual;
 
-  assign estimate_i = 15'((sum_real + 29'sd8192) >>> 14);
-  assign estimate_q = 15'((sum_imag + 29'sd8192) >>> 14);
-  assign residual_i = 15'(sample_rx_i) - estimate_i;
-  assign residual_q = 15'(sample_rx_q) - estimate_q;
+  assign residual_i = sum_real[28:14];
+  assign residual_q = sum_imag[28:14];
 
-  function automatic logic signed [3:0] quantize(input logic signed [14:0] value, input logic [3:0] shift);
-    logic signed [14:0] scaled;
-    scaled = value >>> shift;
-    if (scaled > 15'sd7) begin
-      return 4'sd7;
-    end
-    if (scaled < -15'sd8) begin
-      return -4'sd8;
-    end
-    return scaled[3:0];
-  endfunction
+  residual_quantizer u_quantizer_i (
+    .residual(residual_i),
+    .shift   (xing_set_qshift),
+    .level   (level_i)
+  );
 
-  assign level_i = quantize(residual_i, xing_set_qshift);
-  assign level_q = quantize(residual_q, xing_set_qshift);
+  residual_quantizer u_quantizer_q (
+    .residual(residual_q),
+    .shift   (xing_set_qshift),
+    .level   (level_q)
+  );
 
   clock_gate u_gate_residual (
     .clk      (clk),
