@@ -27,18 +27,37 @@ proc finish {what} {
     puts "$what PASSED"
 }
 
-# the partition's netlist and parasitics from its final database, extracted with the platform's rules
-if {[setting FLAT_PREPARE 0] eq "part"} {
-    read_db [setting PART_ODB $part_results/6_final.odb]
+# Sign-off extracts each routed level once with the kit's rules and cut resistances, and scales every
+# capacitance by 1.12 for maximum RC (slow corner) and by 0.88 for minimum RC (fast corner). The flow's
+# databases carry cut resistances ten times lower, from the platform's estimates, so they are set again.
+set rc_corners {slow max_rc fast min_rc}
+proc extract_corners {stem} {
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/corr_part.spef
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+
+    # adjust_rc scales the extracted values, not the last adjusted ones
+    foreach {rc factor} {max_rc 1.12 min_rc 0.88} {
+        adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+        write_spef $stem.$rc.spef
+        if {![file exists $stem.$rc.spef] || ![file size $stem.$rc.spef]} { error "the extraction wrote no $stem.$rc.spef" }
+        puts "wrote $stem.$rc.spef, capacitance x $factor"
+    }
+}
+
+# the partition's netlist and parasitics from its final database
+if {[setting FLAT_PREPARE 0] eq "part"} {
+    file delete -force {*}[glob -nocomplain $out/corr_part.*]
+    read_db [setting PART_ODB $part_results/6_final.odb]
+    extract_corners $out/corr_part
     write_verilog $out/corr_part.v
-    puts "prepared $out/corr_part.v and $out/corr_part.spef from $part_results"
+    puts "prepared $out/corr_part.v from $part_results"
     exit 0
 }
 
-# the top's netlist and placement parasitics from its latest database, when it has no final netlist yet
+# the top's netlist and parasitics from its latest database, placement estimates before it is routed
 if {[setting FLAT_PREPARE 0]} {
     set odb [setting TOP_ODB ""]
     if {$odb eq ""} {
@@ -53,12 +72,10 @@ if {[setting FLAT_PREPARE 0]} {
         fail "no database of the top in $top_results"
         finish "PREPARE"
     }
+    file delete -force {*}[glob -nocomplain $out/corr_top.*]
     read_db $odb
-    file delete -force $out/corr_top.spef $out/corr_top.placed.spef
     if {[file tail $odb] eq "6_final.odb"} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $out/corr_top.spef
+        extract_corners $out/corr_top
     } else {
         read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
         source $platform/setRC.tcl
@@ -80,6 +97,7 @@ if {$corner ni {slow fast} || $mode ni {func shift}} {
     finish "FLAT TIMING"
 }
 set tag ${mode}_$corner
+set rc [dict get $rc_corners $corner]
 
 # views of the corner
 set stdcell [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
@@ -89,22 +107,20 @@ foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
     read_liberty $sram_dir/${sram}_$sram_corner.lib
 }
 
-# netlists: the top's as written from its latest database, else its final one
-set part_netlist [setting PART_NETLIST $out/corr_part.v]
-if {![file exists $part_netlist]} { set part_netlist $part_results/6_final.v }
+# netlists and parasitics as prepared, each netlist written with its extraction
+set part_netlist $out/corr_part.v
+set part_spef $out/corr_part.$rc.spef
+set top_netlist $out/corr_top.v
+set top_spef $out/corr_top.$rc.spef
+set top_source ""
 if {[file exists $out/corr_top.source]} {
-    set top_netlist [setting TOP_NETLIST $out/corr_top.v]
-    set top_source "netlist written from [string trim [read [open $out/corr_top.source]]]"
-} else {
-    set top_netlist [setting TOP_NETLIST $top_results/6_final.v]
-    set top_source "final netlist $top_netlist"
+    set top_source [string trim [read [open $out/corr_top.source]]]
+    if {[file tail $top_source] ne "6_final.odb"} { set top_spef $out/corr_top.placed.spef }
 }
-foreach netlist [list $part_netlist $top_netlist] {
-    if {![file exists $netlist]} {
-        fail "netlist $netlist is missing"
-        finish "FLAT TIMING"
-    }
+foreach file [list $part_netlist $part_spef $top_netlist $top_spef $out/corr_top.source] {
+    if {![file exists $file]} { fail "$file is missing" }
 }
+if {$::failures} { finish "FLAT TIMING $tag" }
 read_verilog $part_netlist
 read_verilog $top_netlist
 link_design corr_top
@@ -116,41 +132,244 @@ if {[llength $partitions] != 4} {
     fail "expected four partitions, found [llength $partitions]"
 }
 
-# parasitics: the partition's per-corner extraction if written, else its final one, once per copy
-set part_spef [setting PART_SPEF $out/corr_part.spef]
-if {![file exists $part_spef]} { set part_spef $part_results/6_final.spef }
-set top_spef [setting TOP_SPEF ""]
-if {$top_spef eq ""} {
-    foreach candidate [list $out/corr_top.spef $out/corr_top.placed.spef $top_results/6_final.spef] {
-        if {[file exists $candidate]} {
-            set top_spef $candidate
-            break
-        }
-    }
+# parasitics of the RC corner, the partition's once for each copy
+foreach inst $partitions {
+    if {![read_spef -path $inst $part_spef]} { fail "$part_spef was not read on $inst" }
 }
-if {![file exists $part_spef]} {
-    fail "partition parasitics $part_spef are missing"
+if {![read_spef $top_spef]} { fail "$top_spef was not read" }
+if {$top_spef eq "$out/corr_top.$rc.spef"} {
+    set top_parasitics "extracted at [dict get {max_rc {maximum RC} min_rc {minimum RC}} $rc], $top_spef"
 } else {
-    foreach inst $partitions { read_spef -path $inst $part_spef }
-}
-if {$top_spef ne "" && [file exists $top_spef]} {
-    read_spef $top_spef
-    set top_parasitics [expr {[string match *placed* $top_spef] ? "placement estimate $top_spef" : "extracted $top_spef"}]
-} else {
-    set top_parasitics "none (wires of the top are not annotated)"
+    set top_parasitics "placement estimate $top_spef, no RC corner"
 }
 
-# constraints of the mode, with the tree taken as built
+# the name map of a SPEF and those of its D_NETs whose connections match a pattern
+proc spef_nets {file make_pattern} {
+    set handle [open $file]
+    set map [dict create]
+    set header {}
+    set nets {}
+    set section head
+    set pattern ""
+    while {[gets $handle line] >= 0} {
+        set line [string trimright $line]
+        if {$line in {*NAME_MAP *PORTS}} {
+            set section [dict get {*NAME_MAP map *PORTS ports} $line]
+        } elseif {[string match {\*D_NET *} $line]} {
+            if {$pattern eq ""} { set pattern [{*}$make_pattern $map] }
+            set section conn
+            set block [list $line]
+            set keep 0
+        } elseif {$section eq "map" && [regexp {^(\*[0-9]+) (.*)$} $line -> index name]} {
+            dict set map $index $name
+        } elseif {$section eq "head"} {
+            lappend header $line
+        } elseif {$section in {conn body}} {
+            lappend block $line
+            if {$line eq "*CAP"} { set section body }
+            if {$section eq "conn" && [regexp $pattern $line]} { set keep 1 }
+            if {$line eq "*END"} {
+                if {$keep} { lappend nets $block }
+                set section between
+            }
+        }
+    }
+    close $handle
+    return [list $header $map $nets]
+}
+
+proc port_pattern {map} {
+    return {^\*P }
+}
+
+proc partition_pattern {partitions map} {
+    set names $partitions
+    dict for {index name} $map {
+        if {$name in $partitions} { lappend names "\\$index" }
+    }
+    return "^\\*I ([join $names |]):"
+}
+
+# a unit of a SPEF header, in ohms or farads
+proc spef_unit {header key} {
+    foreach line $header {
+        if {[regexp "^\\*$key (\\S+) (\\S+)" $line -> value unit]} {
+            return [expr {$value * [dict get {OHM 1 KOHM 1e3 PF 1e-12 FF 1e-15} $unit]}]
+        }
+    }
+    error "no $key in the SPEF header"
+}
+
+# a SPEF node by its full name, the map's text kept as written
+proc spef_node {token map prefix} {
+    if {[regexp {^(\*[0-9]+):(.*)$} $token -> index suffix] && [dict exists $map $index]} {
+        return "$prefix[dict get $map $index]:$suffix"
+    }
+    if {[dict exists $map $token]} { return "$prefix[dict get $map $token]" }
+    return "$prefix$token"
+}
+
+# The timer keeps one parasitic network for each net at its highest level, so a net through a partition pin
+# is timed on the top's wire alone, and the driver of a partition output sees no wire at all. Each such net
+# is written again as one D_NET: the top's wire and the partition's wire behind each of its pins, joined at
+# an internal node in place of the pin. Coupling capacitance is grounded on this net's node, as the timer
+# does with every coupling capacitance it reads.
+set boundary_spef $out/boundary_$tag.spef
+lassign [spef_nets $part_spef port_pattern] part_header part_map part_nets
+lassign [spef_nets $top_spef [list partition_pattern $partitions]] top_header top_map top_nets
+
+# the partition's values in the top's units
+set scale(C) [expr {[spef_unit $part_header C_UNIT] / [spef_unit $top_header C_UNIT]}]
+set scale(R) [expr {[spef_unit $part_header R_UNIT] / [spef_unit $top_header R_UNIT]}]
+foreach block $part_nets {
+    foreach line $block {
+        if {[regexp {^\*P (\S+) } $line -> port]} { set behind($port) $block }
+    }
+}
+set handle [open $boundary_spef w]
+puts $handle [join $top_header \n]
+foreach top_block $top_nets {
+    set top_name [spef_node [lindex [split [lindex $top_block 0] " "] 1] $top_map ""]
+    set pieces [list [list $top_block $top_map ""]]
+    set junctions [dict create]
+    foreach line $top_block {
+        if {![regexp {^\*I (\S+):(\S+) } $line -> index port]} continue
+        set instance [expr {[dict exists $top_map $index] ? [dict get $top_map $index] : $index}]
+        if {$instance ni $partitions} continue
+        set junction "$top_name:[expr {900000000 + [dict size $junctions]}]"
+        dict set junctions "$index:$port" $junction
+        if {[info exists behind($port)]} { lappend pieces [list $behind($port) $part_map "$instance/" $port $junction] }
+    }
+
+    set connections {}
+    set grounded {}
+    set couplings {}
+    set resistors {}
+    foreach piece $pieces {
+        lassign $piece block map prefix port junction
+        set factor(C) [expr {$prefix eq "" ? 1.0 : $scale(C)}]
+        set factor(R) [expr {$prefix eq "" ? 1.0 : $scale(R)}]
+        set section ""
+        foreach line [lrange $block 1 end] {
+            if {$line in {*CONN *CAP *RES *END}} {
+                set section $line
+                continue
+            }
+            set fields [split [regsub -all {\s+} [string trim $line] " "] " "]
+            set nodes {}
+            foreach token [lrange $fields 1 end-1] {
+                if {$prefix ne "" && $token eq $port} {
+                    lappend nodes $junction
+                } elseif {$prefix eq "" && [dict exists $junctions $token]} {
+                    lappend nodes [dict get $junctions $token]
+                } else {
+                    lappend nodes [spef_node $token $map $prefix]
+                }
+            }
+            switch -- $section {
+                *CONN {
+                    set pin [lindex $fields 1]
+                    if {($prefix ne "" && [lindex $fields 0] eq "*P") || ($prefix eq "" && [dict exists $junctions $pin])} continue
+                    lappend connections [join [list [lindex $fields 0] [spef_node $pin $map $prefix] {*}[lrange $fields 2 end]] " "]
+                }
+                *CAP {
+                    set value [expr {[lindex $fields end] * $factor(C)}]
+                    if {[llength $nodes] == 1} {
+                        lappend grounded [list [lindex $nodes 0] $value]
+                    } else {
+                        lappend couplings [list {*}$nodes $value]
+                    }
+                }
+                *RES { lappend resistors [list {*}[lrange $nodes 0 1] [expr {[lindex $fields end] * $factor(R)}]] }
+            }
+        }
+    }
+    set own [dict create]
+    foreach resistor $resistors {
+        dict set own [lindex $resistor 0] 1
+        dict set own [lindex $resistor 1] 1
+    }
+    foreach cap $grounded { dict set own [lindex $cap 0] 1 }
+    foreach coupling $couplings {
+        lassign $coupling first second value
+        lappend grounded [list [expr {[dict exists $own $first] || ![dict exists $own $second] ? $first : $second}] $value]
+    }
+    set total 0.0
+    foreach cap $grounded { set total [expr {$total + [lindex $cap 1]}] }
+
+    puts $handle "*D_NET $top_name [format %.6g $total]\n*CONN"
+    puts $handle [join $connections \n]
+    puts $handle "*CAP"
+    set count 0
+    foreach cap $grounded { puts $handle "[incr count] [join $cap { }]" }
+    puts $handle "*RES"
+    set count 0
+    foreach resistor $resistors { puts $handle "[incr count] [join $resistor { }]" }
+    puts $handle "*END\n"
+}
+close $handle
+if {![llength $top_nets]} {
+    fail "no net of $top_spef reaches a partition pin"
+} elseif {![read_spef $boundary_spef]} {
+    fail "$boundary_spef was not read"
+}
+
+# every driver with a load must be annotated in full
+proc load_count {pin} {
+    set net [$pin net]
+    if {$net eq "NULL" && [$pin is_top_level_port]} { set net [[$pin term] net] }
+    if {$net eq "NULL"} { return 0 }
+    set count 0
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+        if {[[$pins next] is_load]} { incr count }
+    }
+    $pins finish
+    return $count
+}
+report_parasitic_annotation -report_unannotated > $out/annotation_$tag.txt
+set unloaded 0
+set missing {}
+set section ""
+set counts 0
+foreach line [split [read [open $out/annotation_$tag.txt]] \n] {
+    if {[regexp {^Found ([0-9]+) (unannotated|partially unannotated) drivers} $line -> count section]} {
+        incr counts
+        if {$section eq "partially unannotated" && $count} {
+            fail "$count drivers are partly annotated ($out/annotation_$tag.txt)"
+        }
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || [load_count $pin]} {
+            lappend missing $name
+        } else {
+            incr unloaded
+        }
+    } elseif {$line ne "" && $section eq ""} {
+        fail "annotation report line not understood: $line"
+    }
+}
+if {$counts != 2} {
+    fail "$out/annotation_$tag.txt does not give both driver counts"
+}
+if {[llength $missing]} {
+    fail "[llength $missing] drivers with loads have no parasitics, among them [join [lrange $missing 0 4] {, }]"
+}
+
+# Constraints of the mode as sign-off reads them, with the tree taken as built. With SIGNOFF_MODE set,
+# scan_en is held low in functional mode and the report bus is timed for hold, unlike the flow's view.
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
 set sdc [setting SDC $project/constraints/corr_top.$mode.sdc]
 source $sdc
 
 puts "flat timing, mode $mode, corner $corner"
-puts "  top: $top_source"
+puts "  top: netlist written from $top_source"
 puts "  top parasitics: $top_parasitics"
 puts "  partition: $part_netlist, parasitics $part_spef on [join $partitions {, }]"
+puts "  boundary: [llength $top_nets] nets through partition pins joined in $boundary_spef"
+puts "  annotation: every driver with a load, $unloaded drivers without a load left out"
 puts "  constraints: $sdc"
-report_parasitic_annotation
 
 proc ns {value} {
     return [format %.3f $value]
@@ -158,7 +377,7 @@ proc ns {value} {
 
 # slack per capture clock
 set report [open $out/flat_timing_$tag.txt w]
-puts $report "mode $mode corner $corner\ntop $top_source\ntop parasitics $top_parasitics\npartition parasitics $part_spef"
+puts $report "mode $mode corner $corner\ntop netlist written from $top_source\ntop parasitics $top_parasitics\npartition parasitics $part_spef\nboundary nets $boundary_spef"
 puts [format "%-10s %-6s %9s %9s %7s" clock check wns tns failing]
 puts $report [format "%-10s %-6s %9s %9s %7s" clock check wns tns failing]
 set clocks {}
@@ -202,6 +421,7 @@ foreach {check side} {setup max hold min} {
         }
         puts $line
         puts $report $line
+        if {[dict exists $example $clock]} { puts $report "           worst [dict get $example $clock]" }
         if {[dict exists $wns $clock] && [dict get $wns $clock] < 0} {
             fail "$check slack [ns [dict get $wns $clock]] ns at $clock ([dict get $failing $clock] endpoints), worst [dict get $example $clock]"
         }

@@ -246,6 +246,35 @@ dict for {region box} $regions {
 }
 puts "$left_out fill, tap and decap cells left out of the utilization, $elsewhere cells outside the column and the band"
 
+# size of the top's logic, counted as the sign-off command counts placed cells (ties and antenna
+# diodes included), against the release 1.2 targets
+set cell_limit [setting CELL_LIMIT 26000]
+set area_limit [setting AREA_LIMIT 380000]
+set top_cells [expr {[dict get $region_count column] + [dict get $region_count band] + $elsewhere}]
+set top_area [expr {[dict get $region_cells column] + [dict get $region_cells band]}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
+    set name [$master getName]
+    if {[string match *fill* $name] || [string match *decap* $name]} continue
+    lassign [box_list [$inst getBBox]] x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2.0}]
+    set y [expr {($y1 + $y2) / 2.0}]
+    set inside 0
+    dict for {region box} $regions {
+        lassign $box rx1 ry1 rx2 ry2
+        if {$x >= $rx1 && $x < $rx2 && $y >= $ry1 && $y < $ry2} { set inside 1 }
+    }
+    if {!$inside} { set top_area [expr {$top_area + [um [$master getWidth]] * [um [$master getHeight]]}] }
+}
+puts [format "top cells %d (limit %d), cell area %.0f um2 (limit %.0f)" $top_cells $cell_limit $top_area $area_limit]
+if {$top_cells > $cell_limit} {
+    fail [format "the top holds %d cells, over %d" $top_cells $cell_limit]
+}
+if {$top_area > $area_limit} {
+    fail [format "the top's cell area is %.0f um2, over %.0f" $top_area $area_limit]
+}
+
 # west edge, north to south in the neighbor's order, bus bits from the highest index at the north end
 set order {fe_rx_i fe_rx_q fe_host_i fe_host_q fe_valid clk_core rst_n rpt_data rpt_valid rpt_clk}
 set west {}
