@@ -47,14 +47,12 @@ module peak_lane #(
 
   // lane clock, running from the first dump word until the last search ends
   logic lane_clk;
-  logic valid1;
-  logic valid2;
-  logic valid3;
+  logic candidate_valid;
   logic searching;
 
   clock_gate u_gate_lane (
     .clk      (clk),
-    .enable   (xing_dump_valid | valid1 | valid2 | searching),
+    .enable   (xing_dump_valid | searching),
     .scan_en  (scan_en),
     .clk_gated(lane_clk)
   );
@@ -64,9 +62,13 @@ module peak_lane #(
   logic [WORD_BITS-1:0] word_count;
   logic [WORD_BITS-1:0] word_index;
   logic                 word_taken;
+  logic [1:0]           slot;
+  logic                 last_word;
 
   assign word_taken = xing_dump_valid & (xing_dump_sof | in_dump);
   assign word_index = xing_dump_sof ? '0 : word_count;
+  assign slot = word_index[1:0];
+  assign last_word = word_taken & (word_index == LAST_WORD);
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,36 +84,20 @@ module peak_lane #(
     end
   end
 
-  // stage 1: shift and saturate to 16 bits
+  // shift and saturate to 16 bits
   logic signed [31:0] shifted;
   logic               saturate;
-  logic signed [15:0] value1;
-  logic        [1:0]  slot1;
-  logic        [8:0]  delay1;
-  logic               last1;
+  logic signed [15:0] value;
 
   assign shifted = $signed(xing_dump_data) >>> xing_set_shift;
   assign saturate = (shifted > 32'sd32767) | (shifted < -32'sd32768);
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid1 <= 1'b0;
-    end else begin
-      valid1 <= word_taken;
-    end
-  end
-
-  // Pipeline data registers load on every lane clock and have no reset, the valid flags
-  // qualify them.
-  always_ff @(posedge lane_clk) begin
+  always_comb begin
     if (saturate) begin
-      value1 <= shifted[31] ? -16'sd32768 : 16'sd32767;
+      value = shifted[31] ? -16'sd32768 : 16'sd32767;
     end else begin
-      value1 <= shifted[15:0];
+      value = shifted[15:0];
     end
-    slot1 <= word_index[1:0];
-    delay1 <= 9'(word_index >> 2);
-    last1 <= (word_index == LAST_WORD);
   end
 
   // saturation seen in this dump
@@ -123,13 +109,13 @@ module peak_lane #(
     end
   end
 
-  // stage 2: one squarer for all four words of a delay
+  // one squarer for all four words of a delay
   // The square of the magnitude sums each bit's own square and twice its products with the
   // higher bits, about half the partial products of a general multiplier.
-  function automatic logic [31:0] square(input logic signed [15:0] value);
+  function automatic logic [31:0] square(input logic signed [15:0] operand);
     logic [15:0] magnitude;
     logic [31:0] total;
-    magnitude = value[15] ? 16'(-value) : 16'(value);
+    magnitude = operand[15] ? 16'(-operand) : 16'(operand);
     total = 32'd0;
     for (int i = 0; i < 16; i++) begin
       if (magnitude[i]) begin
@@ -139,42 +125,25 @@ module peak_lane #(
     return total;
   endfunction
 
-  logic [31:0] square2;
-  logic [1:0]  slot2;
-  logic [8:0]  delay2;
-  logic        last2;
+  logic [31:0] word_power;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid2 <= 1'b0;
-    end else begin
-      valid2 <= valid1;
-    end
-  end
+  assign word_power = square(value);
 
-  always_ff @(posedge lane_clk) begin
-    square2 <= square(value1);
-    slot2 <= slot1;
-    delay2 <= delay1;
-    last2 <= last1;
-  end
-
-  // stage 3: bin powers, the larger one kept with its bin
+  // bin powers, the larger one kept with its bin
   logic [31:0] half_power;
   logic [31:0] power_sum;
   logic [31:0] bin0_power;
   logic [31:0] candidate_power;
   logic        candidate_bin;
   logic [8:0]  candidate_delay;
-  logic        candidate_last;
 
-  assign power_sum = half_power + square2;
+  assign power_sum = half_power + word_power;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid3 <= 1'b0;
+      candidate_valid <= 1'b0;
     end else begin
-      valid3 <= valid2 & (slot2 == 2'd3);
+      candidate_valid <= word_taken & (slot == 2'd3);
     end
   end
 
@@ -184,27 +153,27 @@ module peak_lane #(
 
   clock_gate u_gate_half (
     .clk      (clk),
-    .enable   (valid2 & ~slot2[0]),
+    .enable   (word_taken & ~slot[0]),
     .scan_en  (scan_en),
     .clk_gated(half_clk)
   );
 
   clock_gate u_gate_bin0 (
     .clk      (clk),
-    .enable   (valid2 & (slot2 == 2'd1)),
+    .enable   (word_taken & (slot == 2'd1)),
     .scan_en  (scan_en),
     .clk_gated(bin0_clk)
   );
 
   clock_gate u_gate_candidate (
     .clk      (clk),
-    .enable   (valid2 & (slot2 == 2'd3)),
+    .enable   (word_taken & (slot == 2'd3)),
     .scan_en  (scan_en),
     .clk_gated(candidate_clk)
   );
 
   always_ff @(posedge half_clk) begin
-    half_power <= square2;
+    half_power <= word_power;
   end
 
   always_ff @(posedge bin0_clk) begin
@@ -214,14 +183,13 @@ module peak_lane #(
   always_ff @(posedge candidate_clk) begin
     candidate_bin <= (power_sum > bin0_power);
     candidate_power <= (power_sum > bin0_power) ? power_sum : bin0_power;
-    candidate_delay <= delay2;
-    candidate_last <= last2;
+    candidate_delay <= 9'(word_index >> 2);
   end
 
-  // stage 4: four strongest delays, one place a cycle, an equal power goes behind
+  // four strongest delays, one place a cycle, an equal power goes behind
   // A candidate registered at edge t is compared with place k after edge t+k and inserted there
-  // at edge t+k+1. After the last candidate report_ready rises at t+1 and the formatter registers
-  // peak k's power word at edge t+3+2k at the earliest, so an insertion always lands first.
+  // at edge t+k+1. After the last candidate report_ready rises at t+3 and the formatter registers
+  // peak k's power word at edge t+5+2k at the earliest, so an insertion always lands first.
   logic [31:0] peak_power [4];
   logic        peak_bin [4];
   logic [8:0]  peak_delay [4];
@@ -232,7 +200,7 @@ module peak_lane #(
   logic        insert;
   logic [3:0]  written;
 
-  assign searching = valid3 | (place != 2'd0);
+  assign searching = candidate_valid | (place != 2'd0);
   assign first = (candidate_delay == 9'd0);
   assign weaker = first | ~peak_valid[place] | (candidate_power > peak_power[place]);
   assign insert = searching & weaker;
@@ -296,6 +264,18 @@ module peak_lane #(
   end
 
   // report queue, one report a dump
+  // report_ready is held to the fourth edge after the last word is captured, its timing before
+  // the pipeline was shortened, so that nothing changes at the lane ports.
+  logic [1:0] report_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_wait <= 2'd0;
+    end else if (last_word | (report_wait != 2'd0)) begin
+      report_wait <= report_wait + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       report_ready <= 1'b0;
@@ -303,7 +283,7 @@ module peak_lane #(
     end else if (report_taken) begin
       report_ready <= 1'b0;
       report_number <= report_number + 16'd1;
-    end else if (valid3 & candidate_last) begin
+    end else if (report_wait == 2'd3) begin
       report_ready <= 1'b1;
     end
   end
