@@ -259,9 +259,11 @@ module host_canceller (
   end
 
   // step 3: LMS product
+  // The product fits in 26 bits, because neither part of e * conj(h) exceeds
+  // |rx| |h| + 2 |h|**2 + |h|, about 25.2 million.
   logic               clk_product;
-  logic signed [27:0] lms_i;
-  logic signed [27:0] lms_q;
+  logic signed [25:0] lms_i;
+  logic signed [25:0] lms_q;
 
   clock_gate u_gate_product (
     .clk      (clk),
@@ -271,31 +273,15 @@ module host_canceller (
   );
 
   always_ff @(posedge clk_product) begin
-    lms_i <= sum_real[27:0];
-    lms_q <= sum_imag[27:0];
+    lms_i <= sum_real[25:0];
+    lms_q <= sum_imag[25:0];
   end
 
-  // step 4: gain step and sample power
-  // Steps beyond 34 bits saturate the gain whatever its value, so they are clamped there.
-  function automatic logic signed [33:0] gain_step(input logic signed [27:0] value, input logic [4:0] shift);
-    logic signed [44:0] scaled;
-    logic signed [44:0] half;
-    logic signed [44:0] step;
-    scaled = 45'(value) <<< 16;
-    half = (shift == 5'd0) ? 45'sd0 : (45'sd1 <<< (shift - 5'd1));
-    step = (scaled + half) >>> shift;
-    if (step > 45'sh1_FFFF_FFFF) begin
-      return 34'sh1_FFFF_FFFF;
-    end
-    if (step < -45'sh2_0000_0000) begin
-      return -34'sh2_0000_0000;
-    end
-    return step[33:0];
-  endfunction
-
+  // step 4: sample power
+  // LMS_SHIFT is copied here because step 5 forms the gain step with the shift of this edge, and a
+  // GAIN_CTRL write can change the setting before then.
   logic               clk_step;
-  logic signed [33:0] step_i;
-  logic signed [33:0] step_q;
+  logic        [4:0]  lms_shift;
   logic        [27:0] power;
 
   clock_gate u_gate_step (
@@ -306,20 +292,26 @@ module host_canceller (
   );
 
   always_ff @(posedge clk_step) begin
-    step_i <= gain_step(lms_i, xing_set_lms_shift);
-    step_q <= gain_step(lms_q, xing_set_lms_shift);
+    lms_shift <= xing_set_lms_shift;
     power <= 28'((36'(sum_real) <<< 7) + 36'(sum_imag));
   end
 
-  // step 5: gain accumulator
-  function automatic logic signed [31:0] gain_add(input logic signed [31:0] value, input logic signed [33:0] step);
+  // step 5: gain step and accumulator
+  // The rounding bit of the step, the lowest bit of (u << 17) >>> k, enters the adder as a carry
+  // through an extra low bit, and a step beyond 34 bits saturates the gain whatever its value.
+  function automatic logic signed [31:0] gain_update(input logic signed [31:0] gain, input logic signed [25:0] product,
+                                                     input logic [4:0] shift);
+    logic signed [42:0] scaled;
+    logic signed [42:0] shifted;
     logic signed [34:0] total;
-    total = 35'(value) + 35'(step);
-    if (total > 35'sh0_7FFF_FFFF) begin
-      return 32'sh7FFF_FFFF;
+    scaled = {product, 17'd0};
+    shifted = scaled >>> shift;
+    total = 35'(({35'(gain), 1'b1} + 36'(signed'(shifted[34:0]))) >> 1);
+    if (shifted[42:34] != {9{shifted[42]}}) begin
+      return shifted[42] ? -32'sh8000_0000 : 32'sh7FFF_FFFF;
     end
-    if (total < -35'sh0_8000_0000) begin
-      return -32'sh8000_0000;
+    if (total[34:31] != {4{total[34]}}) begin
+      return total[34] ? -32'sh8000_0000 : 32'sh7FFF_FFFF;
     end
     return total[31:0];
   endfunction
@@ -336,8 +328,8 @@ module host_canceller (
       gain_fraction_i <= 16'd0;
       gain_fraction_q <= 16'd0;
     end else if (stage4 && xing_set_mode == MODE_ADAPT) begin
-      {xing_gain_i, gain_fraction_i} <= gain_add({xing_gain_i, gain_fraction_i}, step_i);
-      {xing_gain_q, gain_fraction_q} <= gain_add({xing_gain_q, gain_fraction_q}, step_q);
+      {xing_gain_i, gain_fraction_i} <= gain_update({xing_gain_i, gain_fraction_i}, lms_i, lms_shift);
+      {xing_gain_q, gain_fraction_q} <= gain_update({xing_gain_q, gain_fraction_q}, lms_q, lms_shift);
     end
   end
 
