@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it. A second review of the plan added cases S1 to S4. The revised top floorplan, with the
 peak unit moved into a band south of the partitions, was reviewed the same way and added cases R10
-to R13. Each fault below was fixed in the plan or the specification. The last column names the test
+to R13. The area release 1.2 (a carry-save residual in the canceller and one comparator a peak
+lane) was reviewed against the released RTL and specification and added cases R14 to R18. Each
+fault below was fixed in the plan or the specification. The last column names the test
 or run that covers it and its state at the commit of this file.
 
 .. list-table::
@@ -159,3 +161,50 @@ or run that covers it and its state at the commit of this file.
      - APB pins a whole number of Metal4 tracks apart, at least two (0.96 um), so 87 pins take
        82.56 um, and the pin script stops when the edge is too short
      - floorplan check of pin spacing on every edge, seen to fail on a crowded edge; closed (the top of run top-08 passes, closest north-edge gap 0.840 um)
+   * - R14
+     - a three-multiplier complex product keeps the gain pre-add ``a + b`` from the last LMS update,
+       so after a switch to preset mode from a nonzero gain the residual is formed with a stale
+       pre-add (``rx = h = (1000, 0)``, gain 0x2000 then preset 0x4000 gives ``q = (7, 7)`` in place
+       of ``(0, 0)``), and ``c + d`` wraps at 12 bits
+     - high
+     - the three-multiplier form is not taken: the canceller keeps four multipliers, whose
+       operands are the gain and host registers themselves, so no pre-add can go stale
+     - canceller unit bench (``tests/units/host_canceller_tb.sv``): preset and freeze entered from
+       an adapted nonzero gain and ``GAIN_PRESET`` rewritten in preset mode, against the bench's
+       model
+   * - R15
+     - quantizer thresholds registered from ``QSHIFT`` lag it by one clk_div2 cycle and wrap at 15
+       bits, so a ``QSHIFT`` write during a sample mixes the old saturation with the new bits, and
+       every residual saturates from ``QSHIFT`` 11 on
+     - high
+     - saturation decoded combinationally from ``e`` and the ``QSHIFT`` setting register
+       (``residual_quantizer``): high when ``e`` is positive and any bit of ``e[13:s+3]`` is set,
+       low when it is negative and not all are set
+     - quantizer unit bench (every 15-bit residual at every shift) and canceller unit bench
+       (``QSHIFT`` written at each clk_div2 phase of a sample, ``QSHIFT`` 11 and 14)
+   * - R16
+     - with one comparator a lane, the last candidate of a dump is inserted after the formatter has
+       read the list, and the list's clock gate stops one edge after the last candidate, so a late
+       insertion never runs (list 900/100 to 600/400, then delay 511 at 1000 reports 900/100 twice)
+     - high
+     - place ``k`` is compared after edge ``t + k`` and written at ``t + k + 1`` with the weaker
+       entries shifted down, while the formatter reads peak ``k`` at ``t + 3 + 2k`` at the earliest;
+       the lane's clock gate stays on while a search runs and each place has its own gate
+     - peak unit bench (``tests/units/peak_unit_tb.sv``): the strongest path at delay 511 and a
+       last-delay candidate landing at each place 0 to 3, against the bench's model
+   * - R17
+     - ``rx - ((P + 2**13) >>> 14)`` written as one sum turns the floor into a ceiling, so the
+       constant ``2**13`` gives residual 0 in place of -1 for ``P = 8192``, ``rx = 0``
+     - medium
+     - ``e = (rx * 2**14 - P + 2**13 - 1) >>> 14``
+     - unit bench of ``canceller_products`` (every corner operand and at least a million random
+       ones, step 2 against the released expression) and the formal comparison in
+       ``tests/formal/``
+   * - R18
+     - the area targets lean on levers that had no figure, and the flow's synthesis count cannot
+       locate the excess, because its buffers are removed at the floorplan
+     - medium
+     - the final netlist of release 1.1 counted by unit and by the step that added each cell
+       before the RTL changed, each lever given its figure (run top-11), the step flag copies kept
+       apart with a keep attribute
+     - run top-11 (accounting and levers) and the counts of each later top run beside it

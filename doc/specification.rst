@@ -170,11 +170,12 @@ from the last one seen, the sample is registered and processed in this order, on
 each:
 
 1. register ``rx`` and ``h``;
-2. form ``c`` and ``e`` from the registered inputs with the four 16x12 multipliers and register
-   ``e``, the quantized residual and the broadcast toggle;
+2. form ``e`` from the registered inputs with the four 16x12 multipliers and register ``e``, the
+   quantized residual and the broadcast toggle;
 3. form ``u`` on the same multipliers;
-4. form ``delta``;
-5. add ``delta`` to ``G`` with saturation to 32 bits.
+4. form the sample's residual power on the same multipliers and take ``LMS_SHIFT`` for the update;
+5. form ``delta`` from ``u`` and the ``LMS_SHIFT`` taken in step 4, and add it to ``G`` with saturation
+   to 32 bits.
 
 The gain used for a sample is therefore the gain after every earlier sample's update, since the
 update lands 5 clk_div2 cycles after the sample is registered and the next sample is registered no
@@ -200,6 +201,25 @@ sample, which accumulates into a false floor on unbalanced codes over long dwell
 
 The broadcast ``res_i``, ``res_q`` and ``res_toggle`` leaves clk_div2 registers, changes only on a
 clk_div2 edge and is held until the next sample.
+
+The four multipliers are one unit (``canceller_products``) that forms both complex sums at once.
+Each product is recoded into six radix-4 Booth rows, and the twelve rows of each output, an addend
+and a constant for the rows' sign bits are reduced in one carry-save tree, with one carry-propagate
+adder per output. In step 2 the rows take the opposite sign and the addend is ``rx * 2**14 + 2**13 - 1``,
+so the residual comes out of the tree in one addition:
+
+``e = (rx * 2**14 - P + 2**13 - 1) >>> 14``
+
+where ``P`` is the product sum of ``c``. This equals ``rx - ((P + 2**13) >>> 14)`` for every ``P``:
+subtracting the product turns the floor of the rounding into a ceiling, which the constant
+``2**13 - 1`` in place of ``2**13`` corrects. In steps 3 and 4 the rows keep their sign and the
+addend is zero. The operand selects of each multiplier are driven by their own copies of the step
+flags, kept as separate registers in synthesis.
+
+The quantizer decides saturation from ``e`` and ``QSHIFT`` directly, beside the selection of its four
+bits. It saturates high when ``e`` is positive and any bit of ``e[13:s+3]`` is set, and low when ``e``
+is negative and not all of those bits are set. The decode is combinational from the setting
+register, so a sample is quantized wholly with one ``QSHIFT`` value.
 
 Correlator partition
 --------------------
@@ -853,6 +873,15 @@ supply.
      - 1.5%
      - 0.049% (0.59 mV), runs clean-04 and top-10 (0.042% on run top-09, 0.103% on the previous outline, run top-05)
      - its TopMetal2 pins
+
+The measured drops use the power of the sign-off workload (``test=workload``) and the kit's layer
+and via resistances. The flow's own final report on the top of release 1.1 gives 13.5% on VDD
+(161 mV) and 8.1% on VSS, at buffers in the west column. That report does not apply to the block:
+it takes a default switching activity, which gives 304.5 mW in the top's cells against 7.0 mW on
+the workload, and the platform's wire estimates as layer resistances (1.367 ohm per square on
+Metal1 against the kit's 0.135). With the kit's resistances the same default activity gives 3.6%
+and 3.9%, and the workload's power with the flow's resistances 0.32% and 0.21%, so neither the
+feed points nor the grid have a weak point (run top-12).
 
 Sizes
 -----
