@@ -327,8 +327,19 @@ when they are equal), so one delay never takes two places. It keeps the four str
 descending order of power. A new entry goes behind every entry of equal or greater power, so the
 earlier delay wins a tie. The saturation flag of the report is set when any of the four values of
 any delay (I and Q of both bins) saturated in the shift. After word ``64 * W - 1`` the lane queues a report of nine words (a
-header, then a power word and a delay word for each peak, strongest first). A lane has one
-report buffer, the peak list itself, which the next dump's first delay clears. Every queued report
+header, then a power word and a delay word for each peak, strongest first).
+
+A lane forms the candidate of a delay (its stronger bin power, with the bin) in the cycle after
+its fourth word is captured and registers it. One comparator then compares the candidate with
+one place of the list a cycle, from the strongest down: the candidate registered at edge ``t`` is
+compared with place ``k`` after edge ``t + k`` and written there at edge ``t + k + 1``, moving the
+weaker entries down, when it is stronger than the entry or the place is empty. The next candidate
+comes four cycles later, after the search has ended. After the last delay the report is ready at
+edge ``t + 3``, and the formatter reads peak ``k`` no earlier than edge ``t + 5 + 2k``, so every
+insertion lands before its place is read. Each place of the list has its own clock gate, enabled
+when the place is written, and the lane's clock runs until the search has ended.
+
+A lane has one report buffer, the peak list itself, which the next dump's first delay clears. Every queued report
 has left within 40 clk_div4 cycles of its lane's last dump word (four reports of nine words, after
 the lane's pipeline). The end of a dump and the start of the partition's next dump are at least 128
 clk_div4 cycles apart, because a dwell of at least one block lies between them (32 samples, each at
@@ -958,3 +969,12 @@ Changes after the freeze:
   ``xing_gain_q``), which is an output port of the canceller, and its fraction (``gain_fraction_i``,
   ``gain_fraction_q``). The hub's read data register, which captures the canceller status, is
   renamed ``xing_rdata``.
+- ``host_canceller``, ``canceller_products``, ``residual_quantizer``, ``peak_lane`` and the top's
+  synthesis script (release 1.2): the top was 2.5 times its planned size (run top-11). The
+  canceller forms its residual as one carry-save sum of Booth partial products, decodes the
+  quantizer's saturation from the residual and ``QSHIFT``, forms the gain step in step 5 in place
+  of registering it, and drives each multiplier's operand selects from its own step flag copies.
+  Each peak lane compares a candidate with one list place a cycle on one comparator, gates each
+  list place's clock, and forms its candidate in the cycle after capture. Every port of both
+  units behaves cycle for cycle as before (each was compared with its previous RTL in a
+  cycle-by-cycle bench), and the top's testbench and case files are unchanged.
