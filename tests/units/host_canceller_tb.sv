@@ -133,10 +133,10 @@ module host_canceller_tb;
   logic        model_res_valid;
   longint      model_power_sum;
   int          model_window_count;
+  longint      model_power;
   longint      model_res_power;
   int          model_res_windows;
-  int          model_edges_since;
-  logic        model_quiet;
+  logic        model_landed;
   int          model_residuals;
   int          model_lost;
   int          model_gain_saturations;
@@ -152,7 +152,6 @@ module host_canceller_tb;
     longint gain_q;
     longint next_acc_i;
     longint next_acc_q;
-    longint power;
     logic step1;
 
     if (!rst_n) begin
@@ -178,8 +177,7 @@ module host_canceller_tb;
       model_window_count = 0;
       model_res_power = 0;
       model_res_windows = 0;
-      model_edges_since = 8;
-      model_quiet = 1'b1;
+      model_landed = 1'b0;
     end else begin
       mode = int'(model_ctrl[1:0]);
       lms_shift = int'(model_ctrl[6:2]);
@@ -188,8 +186,12 @@ module host_canceller_tb;
       gain_q = gain_of(model_acc_q);
 
       // step 5 and preset
+      // The toggle is captured at edge 0 and step k runs at edge k, so the gain and the power land at
+      // edge 5. A GAIN_CTRL write reaches its copy one edge later, so this update takes MODE written
+      // before edge 4 and LMS_SHIFT written before edge 3.
       next_acc_i = model_acc_i;
       next_acc_q = model_acc_q;
+      model_landed = model_step4;
       if (mode == 2) begin
         next_acc_i = longint'(signed'(model_preset[15:0])) <<< 16;
         next_acc_q = longint'(signed'(model_preset[31:16])) <<< 16;
@@ -199,11 +201,23 @@ module host_canceller_tb;
         if (next_acc_i != model_acc_i + model_delta_i || next_acc_q != model_acc_q + model_delta_q)
           model_gain_saturations++;
       end
+      if (model_step4) begin
+        model_power_sum += model_power;
+        model_window_count++;
+        if (model_window_count == 1024) begin
+          model_res_power = model_power_sum >>> 10;
+          model_res_windows = (model_res_windows + 1) % 65536;
+          model_windows_seen++;
+          model_power_sum = 0;
+          model_window_count = 0;
+        end
+      end
 
       // step 4
       if (model_step3) begin
         model_delta_i = gain_step(model_u_i, lms_shift);
         model_delta_q = gain_step(model_u_q, lms_shift);
+        model_power = model_e_i * model_e_i + model_e_q * model_e_q;
       end
 
       // step 3
@@ -227,16 +241,6 @@ module host_canceller_tb;
         model_res_toggle = ~model_res_toggle;
         model_res_valid = 1'b1;
         model_residuals++;
-        power = model_e_i * model_e_i + model_e_q * model_e_q;
-        model_power_sum += power;
-        model_window_count++;
-        if (model_window_count == 1024) begin
-          model_res_power = model_power_sum >>> 10;
-          model_res_windows = (model_res_windows + 1) % 65536;
-          model_windows_seen++;
-          model_power_sum = 0;
-          model_window_count = 0;
-        end
       end
 
       // step 1
@@ -264,14 +268,6 @@ module host_canceller_tb;
       model_step3 = model_step2;
       model_step2 = model_step1;
       model_step1 = step1;
-
-      // The gain update and the power sum may land up to eight edges after the capture, so the gain
-      // and the power are compared only from eight edges after step 1 until the next step 1.
-      if (model_edges_since < 1000)
-        model_edges_since++;
-      model_quiet = model_edges_since >= 8;
-      if (step1)
-        model_edges_since = 0;
     end
   end
 
@@ -280,10 +276,11 @@ module host_canceller_tb;
   int errors = 0;
   int residual_checks = 0;
   int cycle_checks = 0;
-  int quiet_checks = 0;
+  int landings = 0;
   logic previous_res_toggle = 1'b0;
   logic [3:0] last_res_i;
   logic [3:0] last_res_q;
+  logic [31:0] landed_gain;
 
   task automatic report_error(string what);
     errors++;
@@ -306,17 +303,18 @@ module host_canceller_tb;
         last_res_q = xing_res_q;
       end
       previous_res_toggle = xing_res_toggle;
-      if (model_quiet) begin
-        quiet_checks++;
-        if (longint'(signed'(xing_gain_i)) != gain_of(model_acc_i)
-            || longint'(signed'(xing_gain_q)) != gain_of(model_acc_q))
-          report_error($sformatf("gain %0d %0d, model %0d %0d", $signed(xing_gain_i), $signed(xing_gain_q),
-                                 gain_of(model_acc_i), gain_of(model_acc_q)));
-        if (longint'(xing_res_power) != model_res_power)
-          report_error($sformatf("res_power %0d, model %0d", xing_res_power, model_res_power));
-        if (int'(xing_res_windows) != model_res_windows)
-          report_error($sformatf("res_windows %0d, model %0d", xing_res_windows, model_res_windows));
+      if (model_landed) begin
+        landings++;
+        landed_gain = {xing_gain_q, xing_gain_i};
       end
+      if (longint'(signed'(xing_gain_i)) != gain_of(model_acc_i)
+          || longint'(signed'(xing_gain_q)) != gain_of(model_acc_q))
+        report_error($sformatf("gain %0d %0d, model %0d %0d", $signed(xing_gain_i), $signed(xing_gain_q),
+                               gain_of(model_acc_i), gain_of(model_acc_q)));
+      if (longint'(xing_res_power) != model_res_power)
+        report_error($sformatf("res_power %0d, model %0d", xing_res_power, model_res_power));
+      if (int'(xing_res_windows) != model_res_windows)
+        report_error($sformatf("res_windows %0d, model %0d", xing_res_windows, model_res_windows));
     end else begin
       previous_res_toggle = 1'b0;
     end
@@ -364,10 +362,12 @@ module host_canceller_tb;
     repeat (3) @(negedge clk);
   endtask
 
-  // one sample, with an optional QSHIFT or GAIN_PRESET write a given number of cycles after it
+  // one sample, with optional writes of QSHIFT, GAIN_PRESET, or MODE and LMS_SHIFT a given number of
+  // cycles after it
   task automatic send(longint sample_rx_i, longint sample_rx_q, longint sample_h_i, longint sample_h_q, int gap,
                       int qshift_phase = -1, int new_qshift = 0,
-                      int preset_phase = -1, logic [31:0] new_preset = '0);
+                      int preset_phase = -1, logic [31:0] new_preset = '0,
+                      int control_phase = -1, int new_mode = 0, int new_lms_shift = 0);
     rx_i = 12'(sample_rx_i);
     rx_q = 12'(sample_rx_q);
     host_i = 12'(sample_h_i);
@@ -381,6 +381,11 @@ module host_canceller_tb;
       end
       if (phase == preset_phase)
         gain_preset = new_preset;
+      if (phase == control_phase) begin
+        mode_now = new_mode;
+        lms_now = new_lms_shift;
+        gain_ctrl = control(new_mode, new_lms_shift, qshift_now);
+      end
       @(negedge clk);
     end
   endtask
@@ -407,6 +412,20 @@ module host_canceller_tb;
     send(clamp12(mix_i + longint'(random_range(-noise, noise))), clamp12(mix_q + longint'(random_range(-noise, noise))),
          h_i, h_q, gap);
   endtask
+
+  // gain after one update from g with a zero fraction
+  function automatic logic [31:0] updated_gain(longint g_i, longint g_q, longint h_i, longint h_q, longint sample_rx_i,
+                                               longint sample_rx_q, int lms_shift);
+    longint e_i;
+    longint e_q;
+    longint acc_i;
+    longint acc_q;
+    e_i = residual_i_of(g_i, g_q, h_i, h_q, sample_rx_i);
+    e_q = residual_q_of(g_i, g_q, h_i, h_q, sample_rx_q);
+    acc_i = saturate32((g_i <<< 16) + gain_step(e_i * h_i + e_q * h_q, lms_shift));
+    acc_q = saturate32((g_q <<< 16) + gain_step(e_q * h_i - e_i * h_q, lms_shift));
+    return {16'(gain_of(acc_q)), 16'(gain_of(acc_i))};
+  endfunction
 
   task automatic send_random(int gap);
     send(random_value(-2048, 2047), random_value(-2048, 2047), random_value(-2048, 2047),
@@ -474,6 +493,14 @@ module host_canceller_tb;
   int phase_other[8];
   int preset_phase_new[8];
   int preset_phase_old[8];
+  int lms_pairs[8][2] = '{'{16, 12}, '{12, 16}, '{15, 14}, '{8, 20}, '{0, 31}, '{31, 0}, '{4, 3}, '{24, 17}};
+  int lms_phase_new[12];
+  int lms_phase_old[12];
+  int lms_phase_other[12];
+  int mode_changes[5][2] = '{'{0, 1}, '{0, 3}, '{1, 0}, '{3, 0}, '{0, 2}};
+  int mode_phase_new[5][12];
+  int mode_phase_old[5][12];
+  int mode_phase_other[5][12];
 
   initial begin
     longint unsigned seed;
@@ -499,6 +526,16 @@ module host_canceller_tb;
     int attempts;
     logic [31:0] old_preset;
     logic [31:0] new_preset;
+    logic [31:0] old_gain;
+    logic [31:0] new_gain;
+    logic [31:0] held_gain;
+    logic [31:0] preset_gain;
+    logic [31:0] expected_new;
+    logic [31:0] expected_old;
+    int old_mode;
+    int new_mode;
+    int step_shift;
+    int landings_before;
 
     if (!$value$plusargs("seed=%d", seed))
       seed = 64'd7_351_902;
@@ -655,6 +692,87 @@ module host_canceller_tb;
 
     end_section("QSHIFT phases");
 
+    // LMS_SHIFT written at each phase of a sample; samples picked so that both shifts give other gains
+    for (int phase = 0; phase < 12; phase++) begin
+      foreach (lms_pairs[pair]) begin
+        for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+          old_shift = lms_pairs[pair][0];
+          new_shift = lms_pairs[pair][1];
+          attempts = 0;
+          do begin
+            gain_i = random_value(-32768, 32767);
+            gain_q = random_value(-32768, 32767);
+            h_i = random_value(-2048, 2047);
+            h_q = random_value(-2048, 2047);
+            sample_rx_i = random_value(-2048, 2047);
+            sample_rx_q = random_value(-2048, 2047);
+            old_gain = updated_gain(gain_i, gain_q, h_i, h_q, sample_rx_i, sample_rx_q, old_shift);
+            new_gain = updated_gain(gain_i, gain_q, h_i, h_q, sample_rx_i, sample_rx_q, new_shift);
+            attempts++;
+          end while (old_gain == new_gain && attempts < 100000);
+          if (attempts == 100000) begin
+            direct_errors++;
+            $display("no sample tells LMS_SHIFT %0d from %0d", old_shift, new_shift);
+          end
+          write_preset(int'(gain_i), int'(gain_q));
+          write_settings(2, old_shift, 4);
+          write_settings(0, old_shift, 4);
+          landings_before = landings;
+          send(sample_rx_i, sample_rx_q, h_i, h_q, 12, -1, 0, -1, '0, phase, 0, new_shift);
+          if (landings != landings_before + 1 || {xing_gain_q, xing_gain_i} != landed_gain)
+            lms_phase_other[phase]++;
+          else if (landed_gain == new_gain)
+            lms_phase_new[phase]++;
+          else if (landed_gain == old_gain)
+            lms_phase_old[phase]++;
+          else
+            lms_phase_other[phase]++;
+        end
+      end
+    end
+
+    end_section("LMS_SHIFT phases");
+
+    // MODE written at each phase of a sample: adapt to freeze, freeze to adapt and adapt to preset
+    for (int phase = 0; phase < 12; phase++) begin
+      foreach (mode_changes[change]) begin
+        for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+          old_mode = mode_changes[change][0];
+          new_mode = mode_changes[change][1];
+          step_shift = random_range(10, 18);
+          do begin
+            gain_i = random_value(-32768, 32767);
+            gain_q = random_value(-32768, 32767);
+            h_i = random_value(-2048, 2047);
+            h_q = random_value(-2048, 2047);
+            sample_rx_i = random_value(-2048, 2047);
+            sample_rx_q = random_value(-2048, 2047);
+            held_gain = {16'(gain_q), 16'(gain_i)};
+            new_gain = updated_gain(gain_i, gain_q, h_i, h_q, sample_rx_i, sample_rx_q, step_shift);
+            preset_gain = {16'(random_range(-32768, 32767)), 16'(random_range(-32768, 32767))};
+          end while (new_gain == held_gain || preset_gain == held_gain || preset_gain == new_gain);
+          expected_new = new_mode == 0 ? new_gain : new_mode == 2 ? preset_gain : held_gain;
+          expected_old = old_mode == 0 ? new_gain : held_gain;
+          write_preset(int'(gain_i), int'(gain_q));
+          write_settings(2, step_shift, 4);
+          write_settings(old_mode, step_shift, 4);
+          write_preset(int'(half_i(preset_gain)), int'(half_q(preset_gain)));
+          landings_before = landings;
+          send(sample_rx_i, sample_rx_q, h_i, h_q, 12, -1, 0, -1, '0, phase, new_mode, step_shift);
+          if (landings != landings_before + 1)
+            mode_phase_other[change][phase]++;
+          else if (landed_gain == expected_new)
+            mode_phase_new[change][phase]++;
+          else if (landed_gain == expected_old)
+            mode_phase_old[change][phase]++;
+          else
+            mode_phase_other[change][phase]++;
+        end
+      end
+    end
+
+    end_section("MODE phases");
+
     // QSHIFT 11 to 14, where a 15-bit threshold of 8 * 2**QSHIFT wraps
     for (int shift = 11; shift <= 14; shift++) begin
       write_preset(random_range(-32768, 32767), random_range(-32768, 32767));
@@ -769,10 +887,30 @@ module host_canceller_tb;
     for (int phase = 0; phase < 8; phase++)
       $display("GAIN_PRESET written %0d cycles after the toggle: %0d samples with the new gain, %0d with the old",
                phase, preset_phase_new[phase], preset_phase_old[phase]);
+    for (int phase = 0; phase < 12; phase++)
+      $display("LMS_SHIFT written %0d cycles after the toggle: %0d samples with the new shift, %0d with the old, %0d with neither",
+               phase, lms_phase_new[phase], lms_phase_old[phase], lms_phase_other[phase]);
+    for (int phase = 0; phase < 12; phase++) begin
+      int new_count;
+      int old_count;
+      int other_count;
+      new_count = 0;
+      old_count = 0;
+      other_count = 0;
+      foreach (mode_changes[change]) begin
+        new_count += mode_phase_new[change][phase];
+        old_count += mode_phase_old[change][phase];
+        other_count += mode_phase_other[change][phase];
+      end
+      $display("MODE written %0d cycles after the toggle: %0d samples with the new mode, %0d with the old, %0d with neither",
+               phase, new_count, old_count, other_count);
+    end
     // A write reaches the settings copy at the next edge, and step 2 uses the copy held before its own
     // edge, two edges after the toggle is captured. QSHIFT written up to one cycle after the toggle
     // therefore applies to that sample. The gain is loaded one edge after its copy, so GAIN_PRESET
-    // applies to the sample only when it is written with the toggle.
+    // applies to the sample only when it is written with the toggle. Step 4 takes LMS_SHIFT from the
+    // copy at edge 4 and step 5 reads MODE at edge 5, so they apply to the sample's update when written
+    // up to three and up to four cycles after the toggle.
     for (int phase = 0; phase < 8; phase++) begin
       if (phase_other[phase] != 0 || (phase <= 1 ? phase_old[phase] : phase_new[phase]) != 0) begin
         direct_errors++;
@@ -788,8 +926,25 @@ module host_canceller_tb;
                  phase == 0 ? "to that sample" : "from the next sample");
       end
     end
-    $display("samples %0d, residuals checked %0d, lost to reset %0d, cycles checked %0d, gain and power checks %0d",
-             samples_sent, residual_checks, model_lost, cycle_checks, quiet_checks);
+    for (int phase = 0; phase < 12; phase++) begin
+      if (lms_phase_other[phase] != 0 || (phase <= 3 ? lms_phase_old[phase] : lms_phase_new[phase]) != 0) begin
+        direct_errors++;
+        $display("LMS_SHIFT written %0d cycles after the toggle did not apply %s", phase,
+                 phase <= 3 ? "to that sample" : "from the next sample");
+      end
+    end
+    for (int phase = 0; phase < 12; phase++) begin
+      foreach (mode_changes[change]) begin
+        if (mode_phase_other[change][phase] != 0
+            || (phase <= 4 ? mode_phase_old[change][phase] : mode_phase_new[change][phase]) != 0) begin
+          direct_errors++;
+          $display("MODE %0d to %0d written %0d cycles after the toggle did not apply %s", mode_changes[change][0],
+                   mode_changes[change][1], phase, phase <= 4 ? "to that sample" : "from the next sample");
+        end
+      end
+    end
+    $display("samples %0d, residuals checked %0d, lost to reset %0d, cycles checked %0d, step 5 edges %0d",
+             samples_sent, residual_checks, model_lost, cycle_checks, landings);
     $display("gain saturations %0d, saturated levels %0d, power windows %0d",
              model_gain_saturations, model_level_saturations, model_windows_seen);
     if (model_range_errors != 0)
