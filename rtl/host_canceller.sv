@@ -107,8 +107,6 @@ module host_canceller (
   logic               clk_sample;
   logic signed [11:0] sample_rx_i;
   logic signed [11:0] sample_rx_q;
-  logic signed [11:0] sample_host_i;
-  logic signed [11:0] sample_host_q;
 
   clock_gate u_gate_sample (
     .clk      (clk),
@@ -120,20 +118,21 @@ module host_canceller (
   always_ff @(posedge clk_sample) begin
     sample_rx_i <= xing_cap_rx_i;
     sample_rx_q <= xing_cap_rx_q;
-    sample_host_i <= xing_cap_host_i;
-    sample_host_q <= xing_cap_host_q;
   end
 
   // shared multipliers
   // Step 2 forms rx - g * h, step 3 e * conj(h) and step 4 e_i**2 + e_q**2, where each e is split
   // into e >>> 7 and its low seven bits so that the square fits the 16x12 operands. The second
-  // and third products take -e where steps 3 and 4 need a subtraction.
+  // and third products take -e where steps 3 and 4 need a subtraction. The second operands are
+  // registers of their own, loaded with the host in step 1 and with the split residual in step 3,
+  // so that no select lies on the residual's path.
   logic signed [14:0] error_i;
   logic signed [14:0] error_q;
   logic signed [15:0] gain_operand [4];
   logic signed [15:0] error_operand [4];
   logic signed [11:0] host_operand [4];
   logic signed [11:0] square_operand [4];
+  logic               clk_operand;
   logic               negate_stage2;
   logic               sum_stage1;
   logic signed [15:0] mul_a [4];
@@ -151,32 +150,39 @@ module host_canceller (
   assign error_operand[1] = -16'(error_q);
   assign error_operand[2] = negate_stage2 ? -16'(error_i) : 16'(error_i);
   assign error_operand[3] = 16'(error_q);
-  assign host_operand[0] = sample_host_i;
-  assign host_operand[1] = sample_host_q;
-  assign host_operand[2] = sample_host_q;
-  assign host_operand[3] = sample_host_i;
+  assign host_operand[0] = xing_cap_host_i;
+  assign host_operand[1] = xing_cap_host_q;
+  assign host_operand[2] = xing_cap_host_q;
+  assign host_operand[3] = xing_cap_host_i;
   assign square_operand[0] = 12'(signed'(error_i[14:7]));
   assign square_operand[1] = 12'(signed'(error_q[14:7]));
   assign square_operand[2] = {5'd0, error_i[6:0]};
   assign square_operand[3] = {5'd0, error_q[6:0]};
 
+  clock_gate u_gate_operand (
+    .clk      (clk),
+    .enable   (new_sample | stage2),
+    .scan_en  (scan_en),
+    .clk_gated(clk_operand)
+  );
+
   // operand selects with their own step flags
   for (genvar k = 0; k < 4; k++) begin : g_multiplier
     logic stage1_copy;
-    logic stage3_copy;
 
     (* keep *) always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         stage1_copy <= 1'b0;
-        stage3_copy <= 1'b0;
       end else begin
         stage1_copy <= new_sample;
-        stage3_copy <= stage2;
       end
     end
 
     assign mul_a[k] = stage1_copy ? gain_operand[k] : error_operand[k];
-    assign mul_b[k] = stage3_copy ? square_operand[k] : host_operand[k];
+
+    always_ff @(posedge clk_operand) begin
+      mul_b[k] <= stage2 ? square_operand[k] : host_operand[k];
+    end
   end
 
   // sign and addend selects
@@ -277,11 +283,14 @@ module host_canceller (
     lms_q <= sum_imag[25:0];
   end
 
-  // step 4: sample power
+  // step 4: sample power, kept as its two partial sums, which step 5 adds
   // LMS_SHIFT is copied here because step 5 forms the gain step with the shift of this edge, and a
-  // GAIN_CTRL write can change the setting before then.
+  // GAIN_CTRL write can change the setting before then. The low sum stays within 23 bits, since
+  // |e| * 127 is below 2**21 for every 15-bit e.
   logic               clk_step;
   logic        [4:0]  lms_shift;
+  logic        [20:0] power_high;
+  logic signed [22:0] power_low;
   logic        [27:0] power;
 
   clock_gate u_gate_step (
@@ -293,8 +302,11 @@ module host_canceller (
 
   always_ff @(posedge clk_step) begin
     lms_shift <= xing_set_lms_shift;
-    power <= 28'((36'(sum_real) <<< 7) + 36'(sum_imag));
+    power_high <= sum_real[20:0];
+    power_low <= sum_imag[22:0];
   end
+
+  assign power = {power_high, 7'd0} + 28'(power_low);
 
   // step 5: gain step and accumulator
   // The rounding bit of the step, the lowest bit of (u << 17) >>> k, enters the adder as a carry
