@@ -413,6 +413,13 @@ foreach k $chains {
     }]] {lindex $pair 0}]
     if {$first ne ""} { set keys [concat [list $first] [lsearch -all -inline -exact -not $keys $first]] }
     if {$end_domain in $keys} { set keys [concat [lsearch -all -inline -exact -not $keys $end_domain] [list $end_domain]] }
+    # The dividers are clocked about 3 ns before the port budget's reference, so another domain comes
+    # between them and scan_in: in a trial of this script (run top-13) scan_in[0] fed the divider
+    # over 1 mm of wire, and that path missed setup in functional mode by 0.027 ns. The swap keeps
+    # the number of lockup latches.
+    if {[string match "* divider" [lindex $keys 0]] && [llength $keys] > 2} {
+        set keys [concat [list [lindex $keys 1] [lindex $keys 0]] [lrange $keys 2 end]]
+    }
 
     set point [dict get $ends $k start]
     set sequence {}
