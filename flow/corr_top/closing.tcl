@@ -113,9 +113,11 @@ proc ::larger_master {master} {
 set ::electrical_index 0
 
 # a net of the clock tree: one with a clock pin among its loads, left to the tree
+# A clock gate's GATE is its enable, not a clock pin: a step flag of the canceller that drives one
+# was left over its capacitance limit as a clock net (304 fF against 300, run top-13).
 proc ::is_clock_net {net} {
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK GATE clk_core}} { return 1 }
+        if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK GATE_N clk_core}} { return 1 }
         if {[$iterm isOutputSignal] && [string match clktree_* [[$iterm getInst] getName]]} { return 1 }
     }
     return 0
