@@ -275,6 +275,39 @@ the macros leave free.
      - 0
      - 0 (sign-off drc)
      - 450,811 um2 (sign-off)
+   * - `top-11 <top-11.rst>`_
+     - 2026-12-26
+     - 4579a5d (release 1.1), and trial syntheses
+     - cell accounting of release 1.1 by unit and origin; the top synthesized and globally placed
+       with ABC's own script (25,113 placed cells against 29,408)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 388,247 um2 at global placement (408,338 with the area script)
+   * - `top-12 <top-12.rst>`_
+     - 2026-12-26
+     - 4579a5d (release 1.1 layouts)
+     - flat timing at sign-off's extraction corners and the flow's IR report, on run clean-06's
+       layouts; no layout changed
+     - +0.017 (flat, slow)
+     - 0
+     - +0.054 (flat, fast)
+     - 0
+     - 0
+     - 450,811 um2
+   * - `top-13 <top-13.rst>`_
+     - 2026-12-26
+     - ec798c7, flow of 2429071
+     - first area run to the fifth ECO round: 23,810 cells; sign-off failed slack (-0.027 ns,
+       scan_in[0] to a divider) and electrical (one net at 304 fF)
+     - -0.027 (sign-off)
+     - -0.041
+     - +0.123 (sign-off)
+     - 0
+     - 0 (router)
+     - 392,295 um2
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,
 for example ``make picture-corr_part PICTURE_STAGE=3_place PICTURE=$PWD/runs/images/part-06_placed.png``.
