@@ -42,6 +42,11 @@ module peak_lane #(
   // The dump word and the shift are used only while the captured valid is high.
   always_ff @(posedge clk) begin
     xing_dump_data <= dump_data;
+  end
+
+  // Each lane keeps its own copy of the shift beside its shifter. Synthesis would merge the four
+  // copies into one register driving every lane's shifter across the band.
+  (* keep *) always_ff @(posedge clk) begin
     xing_set_shift <= peak_shift;
   end
 
