@@ -1,0 +1,53 @@
+top-14 and top-15: two stopped area runs
+=======================================
+
+Both runs took the fixes of run top-13 step by step and were stopped before their ECO rounds, each
+for a cause that the next run fixed.
+
+top-14
+------
+
+RTL of commit efe0d33 (the peak lane without its stage 1 and 2 registers, the canceller without its
+step registers), flow of commit 2429071. Global placement held 19,313 cells and 322,818 um2 (run
+top-13: 20,558 and 347,897), and global routing ended without overflow, but the band's wire grew:
+
+::
+
+   floorplan units: lane0, 1872 cells placed in its box      (run top-13: 3087)
+   floorplan units: lane2, 3796 cells placed in its box      (run top-13: 3233)
+
+Synthesis had merged the four lanes' copies of the shift setting into ``u_lane0.xing_set_shift``.
+Its buffer tree reaches every lane's shifter, and ``place_units.tcl``, which labels gates by their
+neighbours, carried lane 0's label from that tree into the other lanes' datapaths, now that no
+pipeline register stops it. Part of lane 0 was labelled lane 2 and the rest of lane 2 shared its box.
+The run was stopped in the detailed route of its base stage, since its scan chains still started
+at a divider (run top-13).
+
+top-15
+------
+
+RTL of commit 902c2f3 (the multiplier operand registers and the split power), with the stitcher and
+closing-round fixes of run top-13. Global routing failed:
+
+::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+   Total          1109358        376764           33.96%             2 /  5 / 750
+   violations after 5 to 30 extra iterations: 394, 318, 283, 345, 1097, 815
+
+The violations lay in the column beside ``u_part2`` (x 0 to 400 um, y 1,250 to 1,800 um), where the
+partitions' buses run through it (design review R11). The canceller's registers had drifted south
+into that part of the column: 67 canceller registers and 22 of the hub's lay there, against 29 and 1
+in run top-13. Total wire length at global route was 3.28 m (run top-13: 2.97 m).
+
+Fix
+---
+
+Each lane keeps its own copy of the shift setting behind a keep attribute (commit e811929), so that
+its shifter hangs on its own register and the labels stay in their lanes. Run top-16 took it, and
+its lanes were labelled evenly (2,935, 3,003, 2,909 and 2,982 cells). Its global route also needed
+extra iterations and ended without overflow after 15. The wire growth in the band is not explained
+by the labels: on the placed databases the nets that stay inside the band measure 688,974 um of
+half-perimeter in run top-13 and 1,177,068 um in run top-16, while the column's fell from 891,788
+to 724,470 um. The lanes lost their stage 1 and 2 registers between the two runs, and why their
+nets came out longer was not found.
