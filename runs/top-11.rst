@@ -118,3 +118,20 @@ the flow's synthesis without the area script):
 
 Timing-driven global placement inserted 2,605 buffers in 601 nets with ABC's script against 2,730 in
 588. The setting is taken first.
+
+Levers as taken
+---------------
+
+Unit synthesis with ABC's own script, before and after each RTL lever (``scripts/unit_synth.sh``):
+
+::
+
+   lever                                        unit          cells           area um2          flops
+   canceller step 2 as one carry-save sum       canceller     8,006 -> 6,381  101,247 -> 85,103 492 -> 502
+   gain step formed in step 5                   canceller     6,381 -> 5,856   85,103 -> 79,374 502 -> 435
+   operand registers, power as two sums         canceller     5,856 -> 5,834   79,374 -> 80,721 435 -> 455
+   one comparator, a clock gate a list place    peak lane     2,683 -> 2,235   43,864 -> 39,970 422 -> 420
+   candidate in the cycle after capture         peak lane     2,235 -> 2,069   39,970 -> 36,633 420 -> 349
+
+The step flag copies add ten flip-flops to the canceller, and the operand registers twenty. The
+placed and routed counts of each run are in runs top-13 to top-16.

@@ -33,6 +33,20 @@ rebuilt run top-10's top byte for byte; `make handoff` passed its read-back and 
 The signed layout of run top-09 came from scripts before commit 62b4ac9 and missed the clk_core
 domain skew (0.878 ns); it is superseded.
 
+**Release 1.2, the top's area recovery, is in progress and not released.** Release 1.1's top
+was 2.5 times its planned 13,000 cells. The final netlist of release 1.1 was counted by unit and by
+the step that added each cell (run top-11), and the levers were taken in this order: ABC's own
+Liberty script in the top's synthesis in place of the flow's area script, the canceller's residual
+as one carry-save sum of Booth partial products with a decoded quantizer, one comparator a peak
+lane, pipeline and step registers that the clk_div2 and clk_div4 periods do not need, and the
+second multiplier operands as registers. The partition's RTL and layout are those of release 1.1.
+Every port of the changed units behaves cycle for cycle as before, and the locked top testbench
+passes unchanged. @R12_STATE@
+
+| figure (top, sign-off, slow corner) | release 1.1 (run clean-06) | target | run top-16 (commit @COMMIT@) |
+|---|---|---|---|
+@R12_TABLE@
+
 ## Targets and measured results
 
 Figures of the top are from the layout of release 1.1 (run top-10, rebuilt exactly by run clean-06
@@ -95,6 +109,13 @@ Closed:
   0.409 ns at the slow corner).
 - The layout-target script (ratio, die area, column and band utilization) and the floorplan check
   (pin spacing) pass on the clean top; each was seen to fail on a bad input.
+- Release 1.2 work: the cell accounting of release 1.1 (run top-11); flat timing at sign-off's
+  extraction corners, which reads the canceller path as sign-off does (run top-12); the flow's
+  13.5% IR report on the top traced to its default activity and estimated layer resistances (run
+  top-12, specification's power section); the RTL levers with their unit benches
+  (`scripts/unit_benches.sh`, in CI) and cycle-by-cycle comparisons against the previous RTL; the
+  step 2 contract and the quantizer proved against the released expressions
+  (`scripts/prove_step2.sh`); review cases R14 to R18 with their tests.
 
 Open:
 
@@ -107,8 +128,14 @@ Open:
   the closing notes allow but over the kit's 200.
 - The top is over its planned cell count; the savings named in `runs/trial_synthesis.rst` are not
   taken.
-- One canceller register (`u_canceller.lms_i[27]`) rests in the `rtl` check on 20,000 random
-  cycles, not a proof.
+- Release 1.2 is not released: @R12_OPEN@
+- `canceller_products` against its contract is undecided after 20 minutes in
+  `scripts/prove_step2.sh` (which therefore fails); its unit bench checks 22.7 million operand sets,
+  every corner combination among them.
+- The peak unit bench's run with dumps back to back, which no partition can send, fails on both the
+  released and the present lane and stays listed as a miss (`tb/README.rst`).
+- Band wire grew when the lanes lost their pipeline registers (half-perimeter inside the band
+  688,974 um in run top-13, 1,177,068 um in run top-16), and the cause was not found.
 
 ## Build and test
 
@@ -118,7 +145,11 @@ and Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (`scripts/ci.sh`): model self-tests, case regeneration, sign-off of lock, design, bench, coverage and mutants at both levels, partition placement with its checks, early sign-off of both levels, floorplan check |
+| `make ci` | the landing checks (`scripts/ci.sh`): model self-tests, unit benches, case regeneration, sign-off of lock, design, bench, coverage and mutants at both levels, partition placement with its checks, early sign-off of both levels, floorplan check |
+| `scripts/unit_benches.sh` | unit benches of the canceller's products, quantizer and canceller and of the peak unit, with the listed miss |
+| `scripts/prove_step2.sh` | formal comparisons of the canceller's step 2 and quantizer with the released expressions (about 20 minutes; fails while one proof is undecided) |
+| `scripts/unit_synth.sh MODULE` | cells and area of one unit on the slow Liberty, with the top's ABC script or the flow's area script (`MAPPING=area`) |
+| `scripts/cell_accounting.py NETLIST LIBERTY` | cells and area of a placed top netlist by unit and by the step that added them |
 | `python3 model/gen_cases.py` | regenerate `tests/cases/` |
 | `make layouts` | both levels from RTL to GDS, ECOs and partition views included |
 | `make signoff` | `make layouts`, then the sign-off command on each level and the own scripts |
