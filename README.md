@@ -41,11 +41,16 @@ as one carry-save sum of Booth partial products with a decoded quantizer, one co
 lane, pipeline and step registers that the clk_div2 and clk_div4 periods do not need, and the
 second multiplier operands as registers. The partition's RTL and layout are those of release 1.1.
 Every port of the changed units behaves cycle for cycle as before, and the locked top testbench
-passes unchanged. @R12_STATE@
+passes unchanged. The first complete run of it (run top-13) reached 23,810 cells and 392,295 um2 and failed
+sign-off on one setup path (-0.027 ns) and one capacitance; the fixes are in the RTL and flow of
+run top-16, which had not finished when this was written.
 
-| figure (top, sign-off, slow corner) | release 1.1 (run clean-06) | target | run top-16 (commit @COMMIT@) |
+| figure (top, sign-off, slow corner) | release 1.1 (run clean-06) | target | run top-13 (RTL ec798c7) |
 |---|---|---|---|
-@R12_TABLE@
+| placed cells, as the sign-off command counts them | 32,546 | at most 26,000 | 23,810 |
+| cell area | 450,811 um2 | at most 380,000 um2 | 392,295 um2 |
+| setup slack | +0.017 ns with a 0.2 ns offset | at least +0.3 ns, no offset | -0.027 ns (clk_core, a scan input path), clk_div2 -0.014 ns (a false path through the operand select) |
+| workload power, typical | 39.6 mW | measured | 39.6 mW |
 
 ## Targets and measured results
 
@@ -128,7 +133,8 @@ Open:
   the closing notes allow but over the kit's 200.
 - The top is over its planned cell count; the savings named in `runs/trial_synthesis.rst` are not
   taken.
-- Release 1.2 is not released: @R12_OPEN@
+- Release 1.2 is not released: no layout of it has passed sign-off yet, and the clean `make
+  signoff`, `make handoff` and `signoff run --release` of a release commit have not been run.
 - `canceller_products` against its contract is undecided after 20 minutes in
   `scripts/prove_step2.sh` (which therefore fails); its unit bench checks 22.7 million operand sets,
   every corner combination among them.
