@@ -52,12 +52,13 @@ module peak_lane #(
 
   // lane clock, running from the first dump word until the last search ends
   logic lane_clk;
+  logic word_valid;
   logic candidate_valid;
   logic searching;
 
   clock_gate u_gate_lane (
     .clk      (clk),
-    .enable   (xing_dump_valid | searching),
+    .enable   (xing_dump_valid | word_valid | searching),
     .scan_en  (scan_en),
     .clk_gated(lane_clk)
   );
@@ -130,9 +131,25 @@ module peak_lane #(
     return total;
   endfunction
 
+  // The square is registered: placed in the band, shift, square, bin sum and comparison in one
+  // clk_div4 cycle missed setup by 3.4 ns at global route (run top-16).
   logic [31:0] word_power;
+  logic [1:0]  word_slot;
+  logic [8:0]  word_delay;
 
-  assign word_power = square(value);
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= word_taken;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    word_power <= square(value);
+    word_slot <= slot;
+    word_delay <= 9'(word_index >> 2);
+  end
 
   // bin powers, the larger one kept with its bin
   logic [31:0] half_power;
@@ -148,7 +165,7 @@ module peak_lane #(
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= word_taken & (slot == 2'd3);
+      candidate_valid <= word_valid & (word_slot == 2'd3);
     end
   end
 
@@ -158,21 +175,21 @@ module peak_lane #(
 
   clock_gate u_gate_half (
     .clk      (clk),
-    .enable   (word_taken & ~slot[0]),
+    .enable   (word_valid & ~word_slot[0]),
     .scan_en  (scan_en),
     .clk_gated(half_clk)
   );
 
   clock_gate u_gate_bin0 (
     .clk      (clk),
-    .enable   (word_taken & (slot == 2'd1)),
+    .enable   (word_valid & (word_slot == 2'd1)),
     .scan_en  (scan_en),
     .clk_gated(bin0_clk)
   );
 
   clock_gate u_gate_candidate (
     .clk      (clk),
-    .enable   (word_taken & (slot == 2'd3)),
+    .enable   (word_valid & (word_slot == 2'd3)),
     .scan_en  (scan_en),
     .clk_gated(candidate_clk)
   );
@@ -188,13 +205,13 @@ module peak_lane #(
   always_ff @(posedge candidate_clk) begin
     candidate_bin <= (power_sum > bin0_power);
     candidate_power <= (power_sum > bin0_power) ? power_sum : bin0_power;
-    candidate_delay <= 9'(word_index >> 2);
+    candidate_delay <= word_delay;
   end
 
   // four strongest delays, one place a cycle, an equal power goes behind
   // A candidate registered at edge t is compared with place k after edge t+k and inserted there
-  // at edge t+k+1. After the last candidate report_ready rises at t+3 and the formatter registers
-  // peak k's power word at edge t+5+2k at the earliest, so an insertion always lands first.
+  // at edge t+k+1. After the last candidate report_ready rises at t+2 and the formatter registers
+  // peak k's power word at edge t+4+2k at the earliest, so an insertion always lands first.
   logic [31:0] peak_power [4];
   logic        peak_bin [4];
   logic [8:0]  peak_delay [4];
