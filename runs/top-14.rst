@@ -1,7 +1,7 @@
-top-14 and top-15: two stopped area runs
-=======================================
+top-14 to top-16: three stopped area runs
+=========================================
 
-Both runs took the fixes of run top-13 step by step and were stopped before their ECO rounds, each
+The runs took the fixes of run top-13 step by step and were stopped before their ECO rounds, each
 for a cause that the next run fixed.
 
 top-14
@@ -51,3 +51,26 @@ by the labels: on the placed databases the nets that stay inside the band measur
 half-perimeter in run top-13 and 1,177,068 um in run top-16, while the column's fell from 891,788
 to 724,470 um. The lanes lost their stage 1 and 2 registers between the two runs, and why their
 nets came out longer was not found.
+
+top-16
+------
+
+RTL of commit e811929, the flow of run top-15. Global placement held 19,287 cells and 323,027 um2,
+and global routing ended without overflow after 15 extra iterations. Setup at global route read
+-3.359 ns, in the peak lanes:
+
+::
+
+   u_peak.u_lane1.candidate_power[6]$_DFF_P_/D    required 36.29   arrival 39.65   -3.36 (VIOLATED)
+   clk_div2 worst: u_canceller.xing_gain_q[4]     +0.90 (run top-13: -0.41 on u_canceller.power[27])
+
+The lanes' path from the captured dump word through the shift, the squarer, the bin sum and the
+comparison took 36.4 ns of arrival in one clk_div4 cycle, where the unit synthesis without wires had
+given 17.1 ns. The detailed route converged slowly (38,548, 28,936, 27,350, 7,490, 4,317 and 3,447
+violations in its first six iterations, against 26,906, 16,996, 15,578, 744, 9 and 0 in run top-13),
+and the run was stopped there. The canceller's clk_div2 paths, with the operand registers and the
+split power, no longer limit the top at global route.
+
+The lanes register the square again (commit e4d5869): 2,144 cells and 38,656 um2 a lane in unit
+synthesis, against 2,069 and 36,633 without the register and 2,235 and 39,970 with both stages.
+
