@@ -58,8 +58,11 @@ export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # placement: after global placement each unit moves into its part of the band or the column
+# A lane's cells fill about 61% of its box, so a target density below that cannot be met: at 0.45
+# the placer of run top-17 stalled at an overflow of 0.11 and spread lane 0 to three times its
+# wire length (442,000 um against 140,000 in run top-13, where it ended at 0.099 by chance).
 export PLACE_UNITS_TCL = $(LEVEL_DIR)/place_units.tcl
-export BAND_DENSITY = 0.45
+export BAND_DENSITY = 0.70
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/pre_detail_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/post_global_place.tcl
 export PLACE_DENSITY = 0.45
