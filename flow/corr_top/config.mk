@@ -58,11 +58,13 @@ export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # placement: after global placement each unit moves into its part of the band or the column
-# A lane's cells fill about 61% of its box, so a target density below that cannot be met: at 0.45
-# the placer of run top-17 stalled at an overflow of 0.11 and spread lane 0 to three times its
-# wire length (442,000 um against 140,000 in run top-13, where it ended at 0.099 by chance).
+# A lane's cells fill about 61% of its box, more than the target density, so the placer cannot reach
+# its usual overflow of 0.1: in run top-17 it stalled at 0.11 and spread lane 0 to three times its
+# wire length (442,000 um against 140,000 in run top-13, which ended at 0.099), and at a target of
+# 0.70 it diverged (GPL-0305, run top-18). It stops at an overflow of 0.15 and legalization does the rest.
 export PLACE_UNITS_TCL = $(LEVEL_DIR)/place_units.tcl
-export BAND_DENSITY = 0.70
+export BAND_DENSITY = 0.45
+export BAND_OVERFLOW = 0.15
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/pre_detail_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/post_global_place.tcl
 export PLACE_DENSITY = 0.45

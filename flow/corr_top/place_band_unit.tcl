@@ -54,7 +54,7 @@ foreach area [list \
     if {$a2 > $a1 && $b2 > $b1} { odb::dbBlockage_create $block $a1 $b1 $a2 $b2 }
 }
 
-global_placement -density $::env(BAND_DENSITY) -skip_io -routability_driven
+global_placement -density $::env(BAND_DENSITY) -overflow $::env(BAND_OVERFLOW) -skip_io -routability_driven
 
 set output [open $::env(BAND_OUT) w]
 foreach inst [$block getInsts] {
