@@ -1,5 +1,5 @@
-top-14 to top-16: three stopped area runs
-=========================================
+top-14 to top-18: stopped area runs
+===================================
 
 The runs took the fixes of run top-13 step by step and were stopped before their ECO rounds, each
 for a cause that the next run fixed.
@@ -73,4 +73,33 @@ split power, no longer limit the top at global route.
 
 The lanes register the square again (commit e4d5869): 2,144 cells and 38,656 um2 a lane in unit
 synthesis, against 2,069 and 36,633 without the register and 2,235 and 39,970 with both stages.
+
+top-17
+------
+
+RTL of commit e4d5869 with the square registered. Global placement held 19,715 cells and 335,702
+um2. The nets inside the band measured 1,506,598 um of half-perimeter, against 688,974 um in run
+top-13. The lanes' flip-flops sat in their boxes (lane 0's median at x 217 um, as in run top-13),
+and the long nets were no more numerous (253 nets in the band over 250 um, against 290), so the
+growth lay in the lanes' short nets. The placement of each lane alone in its box showed why:
+
+::
+
+   run top-13, lane 0:   545 |   0.0994 |  1.402568e+05 |          |  1.30e-04
+   run top-17, lane 0:   440 |   0.1462 |  1.200431e+05 |   +0.24% |  2.38e-06
+                        1073 |   0.0998 |  4.426375e+05 |          |  1.07e+05
+   Minimum Feasible Density 0.6200 (cell_area / free_area), target 0.45
+
+A lane's cells fill about 61% of its box, more than the target density of 0.45, so the placer can
+hardly reach its overflow of 0.1. In run top-13 it did at iteration 545; in run top-17 it stalled near
+0.11 while the density penalty grew by nine orders and the wire length tripled. The run was stopped
+after placement.
+
+top-18
+------
+
+The same RTL with the lanes placed at a target density of 0.70, above the 0.62 that their cells
+need. Lane 1's placement diverged (``GPL-0305``, an invalid step length at iteration 2,860), and
+the flow stopped. The lanes are now placed at 0.45 and stop at an overflow of 0.15, where run top-17
+had 120,043 um on lane 0 (commit 91dabe8).
 
