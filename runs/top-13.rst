@@ -36,9 +36,15 @@ Sign-off
    worst setup by group, slow corner: clk_core -0.027, clk_div2 -0.014, clk_div4 +0.591
    worst hold: +0.389 slow, +0.123 fast
 
-Every other check that had finished passed (design, size, structure, crossings, antenna,
-placement, equiv, grid, bench, macros, parasitics, corners, coverage, constrained, clocks, sdc,
-exceptions, gatesim, routing, power, ir, rtl, mutants, lvs).
+::
+
+   SIGNOFF FAIL corr_top (not signed off): 26 passed; failed: slack, electrical, levels, record
+   figures: cell_area_um2=3.923e+05 synth_cells=18669 power_mw=39.613 setup_slack_ns=-0.027174
+            hold_slack_ns=0.026913 wire_length_um=2.5404e+06
+
+DRC and LVS passed. ``levels`` failed because the partition's sign-off run beside it predates the
+RTL change (the partition is tested through the top's bench), and ``record`` because the figures
+are new.
 
 Three faults, each with its cause:
 
