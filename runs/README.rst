@@ -308,6 +308,56 @@ the macros leave free.
      - 0
      - 0 (router)
      - 392,295 um2
+   * - `top-14 <top-14.rst>`_
+     - 2026-12-26
+     - efe0d33, flow of 2429071
+     - stopped in detailed route: lanes' labels mixed by a merged shift register
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not finished
+     - 322,818 um2 at global placement
+   * - `top-15 <top-14.rst>`_
+     - 2026-12-26
+     - 902c2f3
+     - global route failed with 750 units of overflow beside ``u_part2``
+     - not timed
+     - not timed
+     - not timed
+     - 750
+     - not routed
+     - 326,899 um2 at global placement
+   * - `top-16 <top-14.rst>`_
+     - 2026-12-26
+     - e811929
+     - stopped in detailed route: the lanes' one-cycle datapath 3.4 ns short at global route
+     - -3.359 (global route)
+     - not read
+     - -0.224 (global route)
+     - 0
+     - 3,447 in the sixth iteration
+     - 323,027 um2 at global placement
+   * - `top-17 <top-14.rst>`_
+     - 2026-12-26
+     - e4d5869
+     - stopped after placement: each lane's placement stalled at an overflow of 0.11
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 335,702 um2 at global placement
+   * - `top-18 <top-14.rst>`_
+     - 2026-12-26
+     - e4d5869, flow of a04a743
+     - lane 1's placement diverged at a target density of 0.70
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,
 for example ``make picture-corr_part PICTURE_STAGE=3_place PICTURE=$PWD/runs/images/part-06_placed.png``.

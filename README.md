@@ -42,8 +42,12 @@ lane, pipeline and step registers that the clk_div2 and clk_div4 periods do not 
 second multiplier operands as registers. The partition's RTL and layout are those of release 1.1.
 Every port of the changed units behaves cycle for cycle as before, and the locked top testbench
 passes unchanged. The first complete run of it (run top-13) reached 23,810 cells and 392,295 um2 and failed
-sign-off on one setup path (-0.027 ns) and one capacitance; the fixes are in the RTL and flow of
-run top-16, which had not finished when this was written.
+sign-off on one setup path (-0.027 ns) and one capacitance. Runs top-14 to top-18 were stopped
+before their ECO rounds, each for a cause that the next took up (a merged shift register, a
+global-route overflow, a lane datapath 3.4 ns too long for one cycle, and the lanes' placement in
+their boxes at an unreachable density; `runs/top-14.rst`). Run top-19, on commit 91dabe8, was in its
+ECO rounds when this was written: 2.72 m of wire at global route against 2.97 m in run top-13, and
+a detailed route without violations.
 
 | figure (top, sign-off, slow corner) | release 1.1 (run clean-06) | target | run top-13 (RTL ec798c7) |
 |---|---|---|---|
