@@ -358,6 +358,17 @@ the macros leave free.
      - not routed
      - not routed
      - not placed
+   * - `top-19 <top-19.rst>`_
+     - 2026-12-27
+     - e4d5869, flow of 91dabe8
+     - the release 1.2 top to its fifth ECO round: 22,845 cells; SIGNOFF PASS, figures recorded;
+       own scripts, scan shift and four-state passed
+     - +0.316 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 378,673 um2 (sign-off)
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,
 for example ``make picture-corr_part PICTURE_STAGE=3_place PICTURE=$PWD/runs/images/part-06_placed.png``.

@@ -41,20 +41,28 @@ as one carry-save sum of Booth partial products with a decoded quantizer, one co
 lane, pipeline and step registers that the clk_div2 and clk_div4 periods do not need, and the
 second multiplier operands as registers. The partition's RTL and layout are those of release 1.1.
 Every port of the changed units behaves cycle for cycle as before, and the locked top testbench
-passes unchanged. The first complete run of it (run top-13) reached 23,810 cells and 392,295 um2 and failed
-sign-off on one setup path (-0.027 ns) and one capacitance. Runs top-14 to top-18 were stopped
-before their ECO rounds, each for a cause that the next took up (a merged shift register, a
-global-route overflow, a lane datapath 3.4 ns too long for one cycle, and the lanes' placement in
-their boxes at an unreachable density; `runs/top-14.rst`). Run top-19, on commit 91dabe8, was in its
-ECO rounds when this was written: 2.72 m of wire at global route against 2.97 m in run top-13, and
-a detailed route without violations.
+passes unchanged. On commit 91dabe8 the top gives SIGNOFF PASS with every area and
+timing target of the release met (run top-19, `runs/top-19.rst`): 22,845 placed cells, 378,673 um2
+of cells and +0.316 ns of setup slack at the slow corner, with the canceller's residual registers
+at the clk_div2 target and no offset; its figures are recorded in `runs/signoff.csv`, and the
+partition gives SIGNOFF PASS on the new RTL. Every own script passes on that layout. Release 1.2 is
+not declared: the top was built in a copy of the commit's tree, and the clean `make signoff`, `make
+handoff` and `signoff run --release` from a fresh clone have not been run. Runs top-13 to top-18 are
+the attempts on the way (`runs/top-13.rst`, `runs/top-14.rst`).
 
-| figure (top, sign-off, slow corner) | release 1.1 (run clean-06) | target | run top-13 (RTL ec798c7) |
+| figure (top, sign-off, slow corner) | release 1.1 (run clean-06) | target | run top-19 (commit 91dabe8) |
 |---|---|---|---|
-| placed cells, as the sign-off command counts them | 32,546 | at most 26,000 | 23,810 |
-| cell area | 450,811 um2 | at most 380,000 um2 | 392,295 um2 |
-| setup slack | +0.017 ns with a 0.2 ns offset | at least +0.3 ns, no offset | -0.027 ns (clk_core, a scan input path), clk_div2 -0.014 ns (a false path through the operand select) |
-| workload power, typical | 39.6 mW | measured | 39.6 mW |
+| placed cells, as the sign-off command counts them | 32,546 | at most 26,000 | 22,845 |
+| cell area | 450,811 um2 | at most 380,000 um2 | 378,673 um2 |
+| setup slack | +0.017 ns with a 0.2 ns offset | at least +0.3 ns, no offset | +0.316 ns, no offset |
+| hold slack | +0.057 ns | positive | +0.047 ns |
+| workload power, typical | 39.6 mW | measured | 39.4 mW |
+| crossing skew (scripts) | 0.239 ns | at most 0.5 ns | 0.205 ns slow, 0.127 ns fast |
+| domain skew, clk_core (scripts) | 0.409 ns | at most 0.6 ns | 0.338 ns |
+| insertion delay (scripts) | 3.345 ns | at most 5.1 ns | 3.349 ns |
+| partition clock pins | 0.022 ns apart | within 0.05 ns | 0.033 ns apart |
+| column and band (scripts) | 36.5%, 62.6% | at most 50% and 70% | 30.4%, 52.8% |
+| wire length | 2.589 m | | 2.354 m |
 
 ## Targets and measured results
 
@@ -130,22 +138,19 @@ Open:
 
 - Release 1.0 keeps the partition clock pins 0.135 ns apart against the plan's 0.05 ns (the skew
   limits that the match serves are met); release 1.1 matches them within 0.022 ns.
-- Setup slack of the top at the slow corner is +0.017 ns, on the canceller's residual path (16.5
-  ns of logic in a 17.36 ns clk_div2 cycle); a change anywhere near the canceller can take it
-  negative again.
-- Stricter antenna deck on the top: 88 items at five gate sites, at most 207.8, under the 220 that
-  the closing notes allow but over the kit's 200.
-- The top is over its planned cell count; the savings named in `runs/trial_synthesis.rst` are not
-  taken.
-- Release 1.2 is not released: no layout of it has passed sign-off yet, and the clean `make
-  signoff`, `make handoff` and `signoff run --release` of a release commit have not been run.
+- Release 1.1's top has +0.017 ns of setup slack at the slow corner, through a 0.2 ns clock offset
+  on the canceller's residual registers, and 32,546 cells; run top-19 (release 1.2 work) removes
+  both, but is not yet released.
+- Stricter antenna deck on release 1.1's top: 88 items at five gate sites, at most 207.8, under the
+  220 that the closing notes allow but over the kit's 200.
+- Release 1.2 is not released: the clean `make signoff`, `make handoff` and `signoff run
+  --release` of a release commit have not been run; the stricter antenna deck of the closing notes
+  has not been read on run top-19's GDS.
 - `canceller_products` against its contract is undecided after 20 minutes in
   `scripts/prove_step2.sh` (which therefore fails); its unit bench checks 22.7 million operand sets,
   every corner combination among them.
 - The peak unit bench's run with dumps back to back, which no partition can send, fails on both the
   released and the present lane and stays listed as a miss (`tb/README.rst`).
-- Band wire grew when the lanes lost their pipeline registers (half-perimeter inside the band
-  688,974 um in run top-13, 1,177,068 um in run top-16), and the cause was not found.
 
 ## Build and test
 
