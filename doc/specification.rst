@@ -932,15 +932,26 @@ cells, as utilization does.
      - 349, 846
      - 450,811 um2
      - top-10
+   * - top, release 1.2 RTL
+     - 13,000
+     - 21,682
+     - 2,459
+     - 359, 804
+     - 378,673 um2
+     - top-19
 
 Sequential cells include the clock gates and lockup latches. The sign-off command counts 32,546
-placed cells on the top of run top-10, its tie and antenna cells included. For top-05 it counts
+placed cells on the top of run top-10 and 22,845 on the top of run top-19, their tie and antenna
+cells included. For top-05 it counts
 25,549 logic cells and 2,540 registers.
 
 At ``TREE_WIDTH`` 32 the partition is 19% under its estimate of 17,000 cells, because the
 residual buffers and accumulators came out as plain gated registers (``runs/trial_synthesis.rst``).
-The top is 2.3 times its estimate of 13,000 cells, mostly because of the canceller's four 16x12
-multipliers (about 1,150 cells each) and the peak lanes (about 2,700 cells each). Four partitions
+The top of release 1.1 was 2.3 times its estimate of 13,000 cells, mostly because of the
+canceller's four 16x12 multipliers (about 1,150 cells each), the peak lanes (about 2,700 cells each)
+and the flow's ABC area script. With the release 1.2 RTL and ABC's own Liberty script the canceller
+synthesizes to about 5,800 cells and each lane to about 2,100, and the placed top holds 21,682
+cells without ties and antenna diodes, of which 2,410 are scan flip-flops (about 154,000 um2). Four partitions
 and the top of run top-05 make 85,897 cells against the 81,000 of the plan. The outlines above are
 derived from the measured cell areas, 300,583 um2 for the partition and 442,398 um2 for the top,
 and ``TREE_WIDTH`` stays at 32.
