@@ -48,7 +48,8 @@ at the clk_div2 target and no offset; its figures are recorded in `runs/signoff.
 partition gives SIGNOFF PASS on the new RTL. Every own script passes on that layout. Release 1.2 is
 not declared: the top was built in a copy of the commit's tree, and the clean `make signoff`, `make
 handoff` and `signoff run --release` from a fresh clone have not been run. Runs top-13 to top-18 are
-the attempts on the way (`runs/top-13.rst`, `runs/top-14.rst`).
+the attempts on the way (`runs/top-13.rst`, `runs/top-14.rst`). Its routed and placed pictures are
+`runs/images/top-19_routed.png` and `runs/images/top-19_placed.png`.
 
 | figure (top, sign-off, slow corner) | release 1.1 (run clean-06) | target | run top-19 (commit 91dabe8) |
 |---|---|---|---|
