@@ -90,8 +90,9 @@ Own scripts
    SCAN SHIFT PASS: corr_top, 8 chains, 3454 shift cycles
    FOURSTATE PASS
 
-The stricter antenna deck of the closing notes was started on this GDS; its result is not part of
-this record.
+The stricter antenna deck of the closing notes (the kit's antenna deck without its diode credit for
+drivers joined only through higher metal) marks nothing on this GDS. The same deck, run on release
+1.1's GDS in the same session, gave its 88 items again (run top-10).
 
 Against release 1.1
 -------------------

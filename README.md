@@ -63,6 +63,7 @@ the attempts on the way (`runs/top-13.rst`, `runs/top-14.rst`). Its routed and p
 | insertion delay (scripts) | 3.345 ns | at most 5.1 ns | 3.349 ns |
 | partition clock pins | 0.022 ns apart | within 0.05 ns | 0.033 ns apart |
 | column and band (scripts) | 36.5%, 62.6% | at most 50% and 70% | 30.4%, 52.8% |
+| stricter antenna deck | 88 items, at most 207.8 | none above 220, aim 200 | no item |
 | wire length | 2.589 m | | 2.354 m |
 
 ## Targets and measured results
@@ -145,8 +146,8 @@ Open:
 - Stricter antenna deck on release 1.1's top: 88 items at five gate sites, at most 207.8, under the
   220 that the closing notes allow but over the kit's 200.
 - Release 1.2 is not released: the clean `make signoff`, `make handoff` and `signoff run
-  --release` of a release commit have not been run; the stricter antenna deck of the closing notes
-  has not been read on run top-19's GDS.
+  --release` of a release commit have not been run. (The stricter antenna deck of the closing notes
+  marks nothing on run top-19's GDS.)
 - `canceller_products` against its contract is undecided after 20 minutes in
   `scripts/prove_step2.sh` (which therefore fails); its unit bench checks 22.7 million operand sets,
   every corner combination among them.
