@@ -107,6 +107,16 @@ Against release 1.1
    workload power, typical               39.6 mW                       39.4 mW
    wire length                           2,588,800 um                  2,354,250 um
 
+The release bars on this layout and the partition's, each run from the checkout with its own output
+folder:
+
+::
+
+   signoff run signoff/corr_part.toml --release
+   SIGNOFF PASS corr_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/corr_top.toml --release
+   SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 Not covered by this run: it was built in a copy of the commit's tree with the partition's results
-linked in, not by ``make signoff`` from a fresh clone; ``make handoff`` and ``signoff run --release``
-were not run on it.
+linked in, not by ``make signoff`` from a fresh clone with an empty build folder, and ``make
+handoff`` was not run on it.

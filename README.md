@@ -45,9 +45,10 @@ passes unchanged. On commit 91dabe8 the top gives SIGNOFF PASS with every area a
 timing target of the release met (run top-19, `runs/top-19.rst`): 22,845 placed cells, 378,673 um2
 of cells and +0.316 ns of setup slack at the slow corner, with the canceller's residual registers
 at the clk_div2 target and no offset; its figures are recorded in `runs/signoff.csv`, and the
-partition gives SIGNOFF PASS on the new RTL. Every own script passes on that layout. Release 1.2 is
-not declared: the top was built in a copy of the commit's tree, and the clean `make signoff`, `make
-handoff` and `signoff run --release` from a fresh clone have not been run. Runs top-13 to top-18 are
+partition gives SIGNOFF PASS on the new RTL. Every own script passes on that layout, and `signoff
+run --release` passes at both levels on it. Release 1.2 is not declared: the top was built in a copy
+of the commit's tree, and the clean `make signoff` and `make handoff` from a fresh clone have not
+been run. Runs top-13 to top-18 are
 the attempts on the way (`runs/top-13.rst`, `runs/top-14.rst`). Its routed and placed pictures are
 `runs/images/top-19_routed.png` and `runs/images/top-19_placed.png`.
 
@@ -145,8 +146,8 @@ Open:
   both, but is not yet released.
 - Stricter antenna deck on release 1.1's top: 88 items at five gate sites, at most 207.8, under the
   220 that the closing notes allow but over the kit's 200.
-- Release 1.2 is not released: the clean `make signoff`, `make handoff` and `signoff run
-  --release` of a release commit have not been run. (The stricter antenna deck of the closing notes
+- Release 1.2 is not released: the clean `make signoff` and `make handoff` of a release commit,
+  and `signoff run --release` on their layouts, have not been run. (The stricter antenna deck of the closing notes
   marks nothing on run top-19's GDS.)
 - `canceller_products` against its contract is undecided after 20 minutes in
   `scripts/prove_step2.sh` (which therefore fails); its unit bench checks 22.7 million operand sets,
