@@ -362,7 +362,7 @@ the macros leave free.
      - 2026-12-27
      - e4d5869, flow of 91dabe8
      - the release 1.2 top to its fifth ECO round: 22,845 cells; SIGNOFF PASS, figures recorded;
-       own scripts, scan shift and four-state passed
+       own scripts, scan shift and four-state passed; signoff run --release passed at both levels
      - +0.316 (sign-off)
      - 0
      - +0.047 (sign-off)
