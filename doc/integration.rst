@@ -6,6 +6,10 @@ hardened partition ``corr_part``. The block is placed with its long west edge ag
 front-end and recorder neighbor. It takes ``clk_core`` from the chip clock pad, ``pclk`` and the
 APB signals from the APB controller, and its supply from chip TopMetal2.
 
+The figures in these notes are those of the views of release 1.1 (commit b4d4bfc, run clean-06).
+The top of release 1.2 keeps the outline, the pins, the partition and the clock plan, but its
+hand-off views have not been written and read back yet.
+
 Views
 -----
 
