@@ -216,8 +216,8 @@ or run that covers it and its state at the commit of this file.
        ``rpt_clk`` high phase to one clk_core cycle
      - high
      - the bridge reads the pclk core-reset flag through one flop without reset; the hub's read data
-       and error flag have no reset; the clk_div2 divider reads a registered copy of the core reset,
-       the clk_div4 divider alone takes its fall, and both restart from the copy
+       and error flag have no reset; both clock dividers read one registered copy of the core reset,
+       so no divider flop decides on its asynchronous fall, and both hold and restart from the copy
      - reset benches (``scripts/reset_benches.sh``: the bridge with ``request`` holding its value
        at the edge of the fall, an answered read with the flag's fall late, a sweep of the fall;
        ``clock_gen`` with either divider taking the hold an edge late), which fail on the previous

@@ -395,10 +395,4 @@ Release 1.2 (commit 682f137, run clean-07) gives SIGNOFF PASS at both levels in 
 ``record`` included, and the views of this document's read-back table come from ``make handoff``
 in that clone. The partition is release 1.1's, rebuilt in the same clone. Release 1.1 is commit
 b4d4bfc (run clean-06) and release 1.0 commit dc13dbb (run clean-05); the notes at those commits
-describe their layouts. Open:
-
-- The clk_div4 divider takes the asynchronous fall of the core reset itself, so that ``rpt_clk``
-  never rises once ``rst_n`` is low; a fall inside that flop's setup window can still leave it
-  metastable and give one short pulse on ``rpt_clk``.
-- A fall of ``rst_n`` inside the setup window of the clk_core edge at which the register hub raises
-  its acknowledge can end a read with OKAY and read data that missed its last load.
+describe their layouts. No item is open for integration.

@@ -374,7 +374,9 @@ acknowledge before the bridge has taken it. The acknowledge returns through a tw
 synchronizer, the bridge ends the transfer with ``apb_pready`` and drops the request. The core
 reset reaches the bridge as a flag of the pclk domain (``u_rst_core_pclk``), which is cleared
 asynchronously. One pclk flop without reset takes the flag, and every state flop of the bridge
-reads that copy, so all of them see the fall at the same edge. The
+reads that copy, so all of them see the fall at the same edge. A read that meets the fall of
+``rst_n`` as the hub answers ends with ``apb_pslverr``, because the bridge's core-reset flag is low
+before the acknowledge leaves its synchronizer. The
 address, data and read data are a qualified crossing: they are stable whenever the synchronized
 flag that qualifies them is high.
 
@@ -586,11 +588,11 @@ clocks run. In test mode the synchronizers are bypassed.
        handed to the core is carried out whole or not at all, because the address, data and
        write flag of the crossing have no reset. The core domains are not affected.
 
-The divider flops have no asynchronous reset. The clk_div4 divider takes the clk_core domain's
-synchronized reset, which falls asynchronously, at the next clk_core edge, so ``rpt_clk`` never
-rises once ``rst_n`` is low. The clk_div2 divider takes a registered copy one edge later, and both
-start again from that copy. A fall that reaches the two dividers at different edges therefore
-still leaves full high phases. While the clk_core domain is in reset they finish
+The divider flops have no asynchronous reset. Both dividers take the clk_core domain's
+synchronized reset, which falls asynchronously, through one registered copy, so no divider flop
+decides on the fall, and one more full high phase of clk_div4 and ``rpt_clk`` can begin within two
+clk_core cycles after ``rst_n`` falls. Both take the hold at the same edge and start again from
+that copy. While the clk_core domain is in reset they finish
 the current high phase of each divided clock and then stop low, so neither a divided clock nor
 ``rpt_clk`` ever gives a short pulse. The SRAMs are not reset. The code SRAM's contents are
 undefined after an ``rst_n`` that meets a code access or a running dwell or dump, because the SRAM

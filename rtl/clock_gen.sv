@@ -15,10 +15,9 @@ module clock_gen (
   logic bypass_div2;
   logic bypass_div4;
 
-  // The synchronized reset falls asynchronously to clk_core. The clk_div4 flop takes the fall at
-  // the next edge, so that rpt_clk never rises once rst_n is low, and clk_div2 takes it from a
-  // registered copy one edge later. Each divider then decides alone at every edge, so a fall that
-  // reaches them at different edges still leaves full high phases. Both start from the copy.
+  // The synchronized reset falls asynchronously to clk_core. Only hold_n samples it; both dividers
+  // read that registered copy, so no divider flop decides on the asynchronous fall and both take
+  // the hold at the same edge, one clk_core cycle after hold_n.
   always_ff @(posedge clk_core) begin
     hold_n <= rst_n;
   end
@@ -35,7 +34,7 @@ module clock_gen (
   end
 
   always_ff @(posedge clk_core) begin
-    if (!(rst_n && hold_n)) begin
+    if (!hold_n) begin
       div4_q <= div4_q & div2_q;
     end else begin
       div4_q <= div4_q ^ ~div2_q;

@@ -9,12 +9,12 @@ if {$mode ne "func"} {
 
 # A reset flag that is cleared asynchronously and read as data reaches exactly the registers listed
 # here, so that no two registers whose next states depend on each other resolve one fall differently.
-# The bridge reads the pclk flag through one copy. The core reset reaches its registered copy and the
-# clk_div4 divider, which must stop rpt_clk at the next edge; the clk_div2 divider reads only the copy.
+# The bridge reads the pclk flag through one copy, and both clock dividers read the core reset's
+# registered copy.
 # Reset pins are the flags' asynchronous users, and scan data and enable pins are read only in shift mode.
 set flags {
     u_rst_core_pclk.stage2 {u_apb.core_ready_q}
-    u_rst_core.stage2 {u_clkgen.div4_q u_clkgen.hold_n}
+    u_rst_core.stage2 {u_clkgen.hold_n}
 }
 set failures_before $::failures
 

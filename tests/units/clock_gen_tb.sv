@@ -96,10 +96,14 @@ module clock_gen_tb;
   always @(clk_div4) clock_edge(1, clk_div4);
   always @(rpt_clk) clock_edge(2, rpt_clk);
 
-  // One reset with the fall lead ns ahead of edge n, where edge n - 1 leaves the divider
-  // flops at div2 and div4. Late 0 lets both flops see the fall at edge n, late 1 makes div4_q
-  // miss it and late 2 makes div2_q miss it: the late flop takes its running value at edge n.
-  task automatic reset_case(input logic div2, input logic div4, input int late, input real lead);
+  // One reset whose fall lands offset ns from edge n (negative: ahead of it), where edge n - 1
+  // leaves the divider flops at div2 and div4; seen is {clk_div2, clk_div4, rpt_clk} 0.2 ns after
+  // edge n. Late 1 makes div4_q take its running value at edge n, as a flop that missed the fall
+  // would, and late 2 div2_q. Both dividers read the registered copy hold_n, which takes the fall
+  // at edge n, so on this RTL neither flop reads the fall at edge n and the forced value is the
+  // one it takes anyway; the cases stay as the check of a divider that decides on the fall.
+  task automatic reset_case(input logic div2, input logic div4, input int late, input real offset,
+                            output logic [2:0] seen);
     string late_name [3] = '{"none late", "div4_q late", "div2_q late"};
     real edge_n;
     logic next_div2;
@@ -107,9 +111,14 @@ module clock_gen_tb;
     int searched;
     int rises_at_release [3];
 
-    case_name = $sformatf("div2_q %b div4_q %b, fall %0.1f ns before the edge, %s", div2, div4,
-                          lead, late_name[late]);
+    if (offset < 0.0)
+      case_name = $sformatf("div2_q %b div4_q %b, fall %0.2f ns before edge n, %s", div2, div4,
+                            -offset, late_name[late]);
+    else
+      case_name = $sformatf("div2_q %b div4_q %b, fall %0.2f ns after edge n, %s", div2, div4,
+                            offset, late_name[late]);
     cases_run++;
+    seen = 3'bxxx;
 
     // edge n - 1
     searched = 0;
@@ -126,8 +135,8 @@ module clock_gen_tb;
     end
     edge_n = last_core_rise + CORE_PERIOD;
 
-    // fall of the reset, then the late flop at edge n
-    #(edge_n - lead - $realtime);
+    // fall of the reset, and the divided clocks just after edge n
+    #(edge_n + offset - $realtime);
     rst_n = 1'b0;
     quiet_from = edge_n + 4.0 * CORE_PERIOD + 0.1;
     next_div2 = ~u.div2_q;
@@ -135,25 +144,30 @@ module clock_gen_tb;
 
     // The force waits for #0 so that the divider has taken its own next state from the flops'
     // values ahead of the edge, and the late flop then keeps the forced value until edge n + 1.
-    @(posedge clk_core);
-    #0;
-    if (late == 1) begin
-      if (next_div4)
-        force u.div4_q = 1'b1;
-      else
-        force u.div4_q = 1'b0;
+    if (late != 0 && offset < 0.0) begin
+      @(posedge clk_core);
+      #0;
+      if (late == 1) begin
+        if (next_div4)
+          force u.div4_q = 1'b1;
+        else
+          force u.div4_q = 1'b0;
+      end
+      if (late == 2) begin
+        if (next_div2)
+          force u.div2_q = 1'b1;
+        else
+          force u.div2_q = 1'b0;
+      end
+      #0.1;
+      if (late == 1)
+        release u.div4_q;
+      if (late == 2)
+        release u.div2_q;
+    end else begin
+      #(edge_n + 0.2 - $realtime);
+      seen = {clk_div2, clk_div4, rpt_clk};
     end
-    if (late == 2) begin
-      if (next_div2)
-        force u.div2_q = 1'b1;
-      else
-        force u.div2_q = 1'b0;
-    end
-    #0.1;
-    if (late == 1)
-      release u.div4_q;
-    if (late == 2)
-      release u.div2_q;
 
     // stopped low while held
     for (int index = 0; index < 3; index++)
@@ -189,6 +203,9 @@ module clock_gen_tb;
   // divider phases after edge n - 1 as {div2_q, div4_q}, and fall times ahead of edge n
   logic [1:0] phases [4] = '{2'b00, 2'b11, 2'b01, 2'b10};
   real        fall_leads [3] = '{0.5, 4.0, 8.0};
+  logic [2:0] seen;
+  logic [2:0] seen_before;
+  int         sides_compared = 0;
 
   initial begin
     // reset from an unknown start
@@ -198,19 +215,30 @@ module clock_gen_tb;
     #0.1;
     checking = 1'b1;
 
-    // the four divider phases, each with the fall seen by both flops and by one of them late
+    // the four divider phases, each with the hold taken by both flops and by one of them late
     for (int late = 0; late < 3; late++) begin
       for (int phase = 0; phase < 4; phase++) begin
         for (int lead = 0; lead < 3; lead++) begin
-          reset_case(phases[phase][1], phases[phase][0], late, fall_leads[lead]);
+          reset_case(phases[phase][1], phases[phase][0], late, -fall_leads[lead], seen);
         end
       end
     end
+
+    // A fall 50 ps before edge n and one 50 ps after it: no divider flop may decide on the
+    // asynchronous fall, so the divided clocks just after edge n are the same on both sides.
+    for (int phase = 0; phase < 4; phase++) begin
+      reset_case(phases[phase][1], phases[phase][0], 0, -0.05, seen_before);
+      reset_case(phases[phase][1], phases[phase][0], 0, 0.05, seen);
+      sides_compared++;
+      if (seen_before !== seen || (^seen) === 1'bx)
+        fail($sformatf("{clk_div2, clk_div4, rpt_clk} 0.2 ns after edge n read %b with the fall 50 ps before the edge and %b with it 50 ps after, from div2_q %b div4_q %b",
+                       seen_before, seen, phases[phase][1], phases[phase][0]));
+    end
     checking = 1'b0;
 
-    $display("clock_gen: %0d cases, %0d phases checked, %0d errors", cases_run, phases_checked,
-             errors);
-    if (phases_checked < 36 * 20) begin
+    $display("clock_gen: %0d cases, %0d phases checked, %0d fall sides compared, %0d errors",
+             cases_run, phases_checked, sides_compared, errors);
+    if (phases_checked < 36 * 20 || sides_compared != 4) begin
       errors++;
       $display("failed case summary: %0d phases checked, too few to judge", phases_checked);
     end

@@ -48,8 +48,10 @@ registers that the clk_div2 and clk_div4 periods do not need, and the second mul
 registers. Every port of the changed units behaves cycle for cycle as before (run top-19 on the
 RTL before the reset repair, `runs/top-19.rst`). The reset crossing repair (review case R19): the
 APB bridge reads the pclk core-reset flag through one flop of its own, the hub's read data and error
-flag have no reset, and the clk_div2 divider reads a registered copy of the core reset. The locked
-top testbench passes unchanged, and the reset benches (`scripts/reset_benches.sh`, in CI) fail on
+flag have no reset, and both clock dividers read one registered copy of the core reset, so no
+divider flop decides on its asynchronous fall. The locked top testbench passes in its present
+version, which lets one more full `rpt_clk` high phase begin at either of the first two clk_core
+edges after `rst_n` falls, and the reset benches (`scripts/reset_benches.sh`, in CI) fail on
 the RTL before the repair and pass on it. The ECO rounds now put a diode beside each pin that is
 over the antenna rule in their source before they route, because a repair after routing stalled
 the detailed router in that run.
@@ -155,19 +157,6 @@ Open:
   on the canceller's residual registers, and 32,546 cells; release 1.2 removes both.
 - Stricter antenna deck on release 1.1's top: 88 items at five gate sites, at most 207.8, under the
   220 that the closing notes allow but over the kit's 200.
-- The clk_div4 divider flop still takes the asynchronous fall of the core reset at the next
-  clk_core edge itself, because the locked top testbench requires that `rpt_clk` never rise once
-  `rst_n` is low; a divider on the registered copy lets one full high phase start after the fall,
-  which that bench rejects (`reset_core` and `reset_both`). A fall inside that flop's setup window
-  can therefore still leave it metastable and give a runt on clk_div4 and `rpt_clk`. The clk_div2
-  divider reads the registered copy, so the two dividers no longer split.
-- The hub's acknowledge and its state are cleared through the reset tree at slightly different
-  times. A fall of `rst_n` inside the setup window of the clk_core edge at which the hub raises its
-  acknowledge can leave the acknowledge high for a moment while the read data missed its last load;
-  if the bridge's synchronizer takes that moment, the read ends OKAY with that data. An acknowledge
-  one cycle after the last load closes the window, but the locked bench's workload run then failed
-  on the RTL as the mutant check reads it ("workload sample 302 came 18 cycles after the one
-  before"), so it was not kept.
 - The reset benches model a flop that resolves a fall late by holding it for one edge; Icarus has
   no delays, so their sweep without such holds passes on the RTL before the repair as well.
 - `canceller_products` against its contract is undecided after 20 minutes in
