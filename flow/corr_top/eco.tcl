@@ -206,26 +206,6 @@ dict for {name net} $touched {
 utl::info FLW 961 "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-# With ECO_REROUTE all, every signal net loses its wires and the detailed router routes the whole
-# top again from the global route's guides, as the base layout's route did. The first round's
-# incremental route of its 1,180 changed nets between the kept wires fell only to 59 violations in
-# ten iterations and then stalled in one maze worker of the guides-tiles iteration for over 20
-# minutes; the base route of the same layout ended clean in 23 minutes (run clean-08).
-if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
-    set destroyed 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    utl::info FLW 969 "ECO: wires of all $destroyed routed signal nets removed, the whole top routed again"
-} elseif {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne "changed"} {
-    utl::error FLW 970 "ECO: ECO_REROUTE is $::env(ECO_REROUTE), expected all or changed"
-}
-
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
