@@ -395,4 +395,10 @@ Release 1.2 (commit 682f137, run clean-07) gives SIGNOFF PASS at both levels in 
 ``record`` included, and the views of this document's read-back table come from ``make handoff``
 in that clone. The partition is release 1.1's, rebuilt in the same clone. Release 1.1 is commit
 b4d4bfc (run clean-06) and release 1.0 commit dc13dbb (run clean-05); the notes at those commits
-describe their layouts. No item is open for integration.
+describe their layouts. Open:
+
+- In release 1.2's layout the clk_div4 divider flop takes the asynchronous fall of the core reset
+  at the next clk_core edge, so a fall inside that flop's setup window can leave it metastable and
+  give one short pulse on clk_div4 and ``rpt_clk``. The RTL of the present commit holds both
+  dividers on one registered copy of the core reset (specification, Resets); its layout is not yet
+  signed off, so these notes and their views remain those of release 1.2.

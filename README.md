@@ -48,10 +48,11 @@ registers that the clk_div2 and clk_div4 periods do not need, and the second mul
 registers. Every port of the changed units behaves cycle for cycle as before (run top-19 on the
 RTL before the reset repair, `runs/top-19.rst`). The reset crossing repair (review case R19): the
 APB bridge reads the pclk core-reset flag through one flop of its own, the hub's read data and error
-flag have no reset, and both clock dividers read one registered copy of the core reset, so no
-divider flop decides on its asynchronous fall. The locked top testbench passes in its present
-version, which lets one more full `rpt_clk` high phase begin at either of the first two clk_core
-edges after `rst_n` falls, and the reset benches (`scripts/reset_benches.sh`, in CI) fail on
+flag have no reset, and the clk_div2 divider reads a registered copy of the core reset. Release
+1.2's RTL passed the locked top testbench as it then stood. The RTL after it holds both dividers on
+that copy, so that no divider flop decides on the asynchronous fall, and passes the bench's present
+locked version, which lets one more full `rpt_clk` high phase begin at either of the first two
+clk_core edges after `rst_n` falls; that RTL is not yet laid out (see Open). The reset benches (`scripts/reset_benches.sh`, in CI) fail on
 the RTL before the repair and pass on it. The ECO rounds now put a diode beside each pin that is
 over the antenna rule in their source before they route, because a repair after routing stalled
 the detailed router in that run.
@@ -151,6 +152,15 @@ Closed:
 
 Open:
 
+- The clock divider mend (both dividers on the registered core reset, specification's Resets
+  section) is in the RTL and its benches, but not yet laid out: the layouts and figures of this
+  README are release 1.2's, whose clk_div4 divider flop still takes the asynchronous fall of the
+  core reset at the next clk_core edge, so a fall inside that flop's setup window can leave it
+  metastable and give a runt on clk_div4 and `rpt_clk`. The new top's base layout routed clean, but
+  the first ECO round's detailed route stalled twice in one maze worker of its guides-tiles
+  iteration (FlexGridGraph::search, over 20 minutes each), once with the changed nets rerouted
+  between the kept wires and once with the whole top rerouted from its guides (run clean-08,
+  `runs/clean-08.rst`).
 - Release 1.0 keeps the partition clock pins 0.135 ns apart against the plan's 0.05 ns (the skew
   limits that the match serves are met); release 1.1 matches them within 0.022 ns.
 - Release 1.1's top has +0.017 ns of setup slack at the slow corner, through a 0.2 ns clock offset
