@@ -109,7 +109,7 @@ eco-corr_top:
 
 eco-round1-corr_top:
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(TOP_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-		ECO_PARASITICS=placement ECO_SETUP_MARGIN=1.0 \
+		ECO_PARASITICS=placement ECO_SETUP_MARGIN=1.0 ECO_GLOBAL_ROUTE=full \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/corr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
@@ -118,7 +118,7 @@ define closing_round
 	ODB=$(TOP_RESULTS)_$(1)/6_final.odb OUT=$(TOP_RESULTS)_$(1)/6_final_max_rc.spef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		openroad -no_init -threads $(NUM_CORES) -exit $(PROJECT_DIR)/scripts/extract_max_rc.tcl
 	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_$(2) ECO_SOURCE=$(TOP_RESULTS)_$(1) ECO_HOLD_MARGIN=none \
-		CORNERS=slow ECO_PARASITICS=max_rc ECO_SETUP_MARGIN=0.5 ECO_ISOLATE=$(3) \
+		CORNERS=slow ECO_PARASITICS=max_rc ECO_SETUP_MARGIN=0.5 ECO_ISOLATE=$(3) ECO_GLOBAL_ROUTE=incremental \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/corr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_$(2) do-6_report do-gds
 endef

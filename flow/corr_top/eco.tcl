@@ -206,6 +206,31 @@ dict for {name net} $touched {
 utl::info FLW 961 "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
+# The incremental global route gives the changed nets guides that count the kept wires only as lost
+# capacity and the kept guides none of the new demand. After the first round's 692 changes in run
+# clean-08 the column's guides then held more than its tracks: the detailed route, of the changed nets
+# alone or of every net, kept 59 to 65 violations around the column's VSS via stacks after ten
+# iterations and stalled in its guides-tiles iteration. A new global route of every net from the
+# same database, after its wires were removed, gave a detailed route that ended clean in nine
+# iterations. With ECO_GLOBAL_ROUTE full the round does that, with the flow's global route settings.
+if {![info exists ::env(ECO_GLOBAL_ROUTE)] || $::env(ECO_GLOBAL_ROUTE) ni {full incremental}} {
+    utl::error FLW 969 "ECO: ECO_GLOBAL_ROUTE must be full or incremental"
+}
+if {$::env(ECO_GLOBAL_ROUTE) eq "full"} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    pin_access
+    global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    utl::info FLW 970 "ECO: wires of $destroyed signal nets removed, every net routed again from a new global route"
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
