@@ -383,15 +383,16 @@ the macros leave free.
      - 379,983 um2 (sign-off)
    * - `clean-08 <clean-08.rst>`_
      - 2026-12-27
-     - 156c1ae (both dividers on the registered core reset), ECO round 1 also at 5391d40
-     - base layout routed clean; the first ECO round's detailed route stalled in its guides-tiles
-       iteration twice (incremental and whole-top reroute), run stopped before sign-off
-     - -1.15 (base, flow's report)
-     - -33.95 (base)
-     - not measured
+     - 156c1ae (both dividers on the registered core reset), ECO rounds of 2879661 (also 5391d40)
+     - the first ECO round's detailed route stalled twice (incremental and whole-top reroute); with
+       2879661's new global route all rounds ended clean; top sign-off failed only levels and
+       record, own scripts only the cell area target
+     - +0.380 (sign-off)
      - 0
-     - 0 (base route); round 1 not finished
-     - not measured
+     - +0.088 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 381,977 um2 (sign-off), over the 380,000 target
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,
 for example ``make picture-corr_part PICTURE_STAGE=3_place PICTURE=$PWD/runs/images/part-06_placed.png``.

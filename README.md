@@ -52,10 +52,11 @@ flag have no reset, and the clk_div2 divider reads a registered copy of the core
 1.2's RTL passed the locked top testbench as it then stood. The RTL after it holds both dividers on
 that copy, so that no divider flop decides on the asynchronous fall, and passes the bench's present
 locked version, which lets one more full `rpt_clk` high phase begin at either of the first two
-clk_core edges after `rst_n` falls; that RTL is not yet laid out (see Open). The reset benches (`scripts/reset_benches.sh`, in CI) fail on
+clk_core edges after `rst_n` falls; that RTL is laid out but not yet signed off (see Open). The reset benches (`scripts/reset_benches.sh`, in CI) fail on
 the RTL before the repair and pass on it. The ECO rounds now put a diode beside each pin that is
 over the antenna rule in their source before they route, because a repair after routing stalled
-the detailed router in that run.
+the detailed router in that run, and the first round routes every net again from a new global
+route (run clean-08).
 
 **Release 1.0 is commit dc13dbb.** `make signoff` from a fresh clone of that commit gave SIGNOFF
 PASS at both levels, `record` included, with every own script passing; `make handoff` in the same
@@ -153,20 +154,20 @@ Closed:
 Open:
 
 - The clock divider mend (both dividers on the registered core reset, specification's Resets
-  section) is in the RTL and its benches, but not yet laid out: the layouts and figures of this
-  README are release 1.2's, whose clk_div4 divider flop still takes the asynchronous fall of the
-  core reset at the next clk_core edge, so a fall inside that flop's setup window can leave it
-  metastable and give a runt on clk_div4 and `rpt_clk`. The new top's base layout routed clean, but
-  the first ECO round's detailed route stalled twice in one maze worker of its guides-tiles
-  iteration (FlexGridGraph::search, over 20 minutes each), once with the changed nets rerouted
-  between the kept wires and once with the whole top rerouted from its guides (run clean-08,
-  `runs/clean-08.rst`).
-- Release 1.0 keeps the partition clock pins 0.135 ns apart against the plan's 0.05 ns (the skew
-  limits that the match serves are met); release 1.1 matches them within 0.022 ns.
-- Release 1.1's top has +0.017 ns of setup slack at the slow corner, through a 0.2 ns clock offset
-  on the canceller's residual registers, and 32,546 cells; release 1.2 removes both.
-- Stricter antenna deck on release 1.1's top: 88 items at five gate sites, at most 207.8, under the
-  220 that the closing notes allow but over the kit's 200.
+  section) is laid out but not signed off (run clean-08, `runs/clean-08.rst`), so the layouts and
+  figures of this README remain release 1.2's. In release 1.2's layout the clk_div4 divider flop
+  still takes the asynchronous fall of the core reset at the next clk_core edge, and a fall inside
+  that flop's setup window can leave it metastable and give a runt on clk_div4 and `rpt_clk`. On the
+  new top (commit 2879661, whose first ECO round routes every net again from a new global route,
+  after the round's incremental route stalled the detailed router twice) the sign-off command
+  passed 28 checks, DRC and LVS among them (setup +0.380 ns, hold +0.088 ns), and failed `record`
+  (2.4321 m of wire against release 1.2's recorded 2.2933 m, 212 excepted endpoints against 214) and
+  `levels`: the partition's sign-off report predates the change of `rtl/clock_gen.sv`, which the
+  partition's bench reads. `signoff run --record` and the partition's new sign-off were not
+  completed. The own scripts, the scan shift and the four-state simulation passed, but for the
+  top's cell area: 381,977 um2 in 23,118 cells, over the release 1.2 target of 380,000 um2. Its
+  partition clock pins lie 0.051 ns apart, over the latency plan's 0.05 ns. The reset receivers
+  report on it lists `u_clkgen.hold_n` alone for the core reset.
 - The reset benches model a flop that resolves a fall late by holding it for one edge; Icarus has
   no delays, so their sweep without such holds passes on the RTL before the repair as well.
 - `canceller_products` against its contract is undecided after 20 minutes in
