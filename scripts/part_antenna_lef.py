@@ -8,6 +8,11 @@ kit's cell LEF and gives each INPUT pin the gate area of the cells it feeds insi
 (ANTENNADIFFAREA). The top's flow reads the copy in place of the abstract; sign-off reads the real
 layout.
 
+The kit's rule counts a driver's diffusion on a layer only where metal up to that layer joins it to
+the gate, and OpenROAD's antenna check counts a pin's ANTENNADIFFAREA on every layer, whatever layer
+the entry names. An output whose wire inside the block climbs above the pin's own layer therefore
+gets no diffusion area, so that the top's check judges its net as undriven.
+
 The abstract also blocks TopMetal1 over the whole block, although the block routes its signals on
 Metal5 and below and has only its supply straps, which are its pins, on TopMetal1. The copy drops
 that blockage, so that the top can route over the block on TopMetal1 between the straps, and fails
@@ -53,9 +58,38 @@ def cell_areas(kit_lef):
     return areas
 
 
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+
+def top_metal(wiring):
+    """Index in METALS of the highest metal in a DEF net's wiring, or -1 where it has none."""
+    layers = [METALS.index(layer) for layer in re.findall(r"(?:ROUTED|NEW)\s+(\w+)", wiring)
+              if layer in METALS]
+    # a via named ViaN_* or TopViaN_* reaches the metal above its own layer
+    for kind, number in re.findall(r"\)\s+(Top)?Via(\d)", wiring):
+        layers.append(METALS.index(f"TopMetal{number}") if kind else int(number))
+    return max(layers, default=-1)
+
+
+def port_layers(text):
+    """{port: index in METALS of the port's layer} from the DEF's PINS section."""
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if not section:
+        raise Failure("the block's DEF has no PINS section")
+    layers = {}
+    for pin in re.split(r"^\s*-\s+", section.group(1), flags=re.M)[1:]:
+        layer = re.search(r"\+\s+LAYER\s+(\w+)", pin)
+        if layer and layer.group(1) in METALS:
+            layers[pin.split()[0].replace("\\", "")] = METALS.index(layer.group(1))
+    return layers
+
+
 def block_pins(block_def, areas, check_tm1=True):
-    """{port: (gate_area, diff_area)} summed over the cells on each port's net inside the block."""
+    """{port: (gate_area, diff_area)} summed over the cells on each port's net inside the block.
+
+    diff_area is 0 where the net's wiring climbs above the port's layer."""
     text = block_def.read_text()
+    layers = port_layers(text)
     components = {}
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not section:
@@ -81,8 +115,12 @@ def block_pins(block_def, areas, check_tm1=True):
             g, d = areas.get((components[inst], pin), (0.0, 0.0))
             gate += g
             diff += d
+        highest = top_metal(net)
         for port in ports:
-            pins[port.replace("\\", "")] = (gate, diff)
+            name = port.replace("\\", "")
+            if name not in layers:
+                raise Failure(f"{block_def}: port {name} has no metal layer in the PINS section")
+            pins[name] = (gate, diff if highest <= layers[name] else 0.0)
     if not pins:
         raise Failure(f"{block_def}: no net reaches a port")
     if check_tm1 and "TopMetal1" in section.group(1):
@@ -95,6 +133,7 @@ def annotate(block_lef, pins, drop_tm1=True):
     out = []
     pin = direction = None
     annotated = 0
+    undriven = []
     in_obs = dropping = False
     for line in lines:
         words = line.split()
@@ -122,11 +161,13 @@ def annotate(block_lef, pins, drop_tm1=True):
             elif direction == "OUTPUT" and diff > 0.0:
                 out.append(f"    ANTENNADIFFAREA {diff:.4f} LAYER Metal1 ;\n")
                 annotated += 1
+            elif direction == "OUTPUT":
+                undriven.append(pin)
             continue
         out.append(line)
     if annotated == 0:
         raise Failure(f"{block_lef}: no pin annotated")
-    return "".join(out), annotated
+    return "".join(out), annotated, undriven
 
 
 def main():
@@ -141,13 +182,14 @@ def main():
         for path in (block_lef, block_def, kit_lef):
             if not path.is_file():
                 raise Failure(f"missing {path}")
-        text, annotated = annotate(block_lef, block_pins(block_def, cell_areas(kit_lef), not keep_tm1),
+        text, annotated, undriven = annotate(block_lef, block_pins(block_def, cell_areas(kit_lef), not keep_tm1),
                                    not keep_tm1)
     except Failure as failure:
         print(f"PART ANTENNA LEF FAIL: {failure}")
         return 1
     out.write_text(text)
     print(f"part_antenna_lef: {annotated} pins annotated in {out}")
+    print(f"part_antenna_lef: {len(undriven)} outputs without diffusion area: {' '.join(undriven)}")
     return 0
 
 

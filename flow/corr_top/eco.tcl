@@ -134,31 +134,12 @@ if {![string match presetn_removal_delay* [$rst_driver getName]]} {
     utl::info FLW 965 "ECO: delay cell ahead of [join $rst_pins {, }]"
 }
 
-# a new cell on a net that a partition drives needs its own antenna diode, as in global routing
+# diodes for the repairs' new and moved gates on the partitions' nets
+source $::env(LEVEL_DIR)/antennas.tcl
+utl::info FLW 962 "ECO: [::partition_diodes antenna_eco] antenna diodes beside the partitions' pins and loads"
+
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
-set added 0
-foreach inst [$block getInsts] {
-    if {[dict exists $masters [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        set driven 0
-        foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] isBlock]} { set driven 1 }
-        }
-        if {!$driven} continue
-        # names continue past those of an earlier ECO round
-        while {[$block findInst "antenna_eco_[incr diodes]"] ne "NULL"} {}
-        set cell [odb::dbInst_create $block $diode "antenna_eco_$diodes"]
-        $cell setLocation {*}[$inst getLocation]
-        $cell setPlacementStatus PLACED
-        [$cell findITerm A] connect $net
-        incr added
-    }
-}
-utl::info FLW 962 "ECO: $added antenna diodes beside new loads of the partitions"
-
 set violated {}
 set handle [open $antenna_report]
 set pin ""

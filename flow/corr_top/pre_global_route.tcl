@@ -17,4 +17,10 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 ::move_off_partitions
+
+# Diodes go in after the repairs, because a buffer that repair_design puts on a partition's net takes
+# the net's gates, and their diodes, behind it.
+utl::info FLW 980 "antenna diodes beside the partitions' pins and loads: [::partition_diodes antenna_part]"
+global_connect
 detailed_placement
+check_placement
