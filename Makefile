@@ -1,6 +1,8 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+# a Python with the klayout module
+PYTHON_EXE ?= /opt/eda/bin/python
 NUM_CORES ?= 8
 FLOW_VARIANT ?= base
 BUILD_DIR ?= $(PROJECT_DIR)/build
@@ -286,11 +288,27 @@ signoff: layouts
 	signoff run signoff/corr_part.toml || status=1; \
 	signoff run signoff/corr_top.toml || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts OWN_TOP=$(TOP_FINAL) || status=1; \
+	$(MAKE) --no-print-directory strict-antenna-corr_part || status=1; \
+	$(MAKE) --no-print-directory strict-antenna-corr_top || status=1; \
 	scripts/fourstate.sh || status=1; \
 	$(PYTHON) scripts/scan_shift.py corr_part $(PART_VIEWS)/6_final.v --chains $(PART_RESULTS)/scan_chains.tsv || status=1; \
 	$(PYTHON) scripts/scan_shift.py corr_top $(TOP_FINAL)/6_final.v --chains $(TOP_RESULTS)/scan_chains.tsv \
 		--part-netlist $(PART_VIEWS)/6_final.v --part-chains $(PART_RESULTS)/scan_chains.tsv || status=1; \
 	exit $$status
+
+# the stricter antenna deck on each level's final GDS, its marks named by cell from the DEF
+STRICT_THREADS ?= 4
+STRICT_ANTENNA = $(PYTHON_EXE) $(PROJECT_DIR)/scripts/strict_antenna.py
+
+.PHONY: strict-antenna-corr_part strict-antenna-corr_top
+strict-antenna-corr_part:
+	$(STRICT_ANTENNA) $(PART_VIEWS)/6_final.gds $(PART_VIEWS)/6_final.def corr_part $(OWNCHECKS)/strict_corr_part \
+		--threads $(STRICT_THREADS) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		--lef $(SRAM_LEF_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+
+strict-antenna-corr_top:
+	$(STRICT_ANTENNA) $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.def corr_top $(OWNCHECKS)/strict_corr_top \
+		--threads $(STRICT_THREADS) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PART_VIEWS)/corr_part.lef
 
 # the top's abstract for chip integration, one corner per session
 abstract-corr_top:
