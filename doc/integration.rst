@@ -307,8 +307,15 @@ Antenna areas at the ports
 
 The partition's abstract as the top reads it (``corr_part_antenna.lef``, ``make
 part-antenna-lef``) carries ``ANTENNAGATEAREA`` on each input pin, the gate area of the cells
-behind the pin, and ``ANTENNADIFFAREA`` on each output pin, the diffusion area of its driver.
-``scripts/part_antenna_lef.py`` writes it from the partition's final DEF and the kit's cell LEF.
+behind the pin, and ``ANTENNADIFFAREA`` on each output pin whose wire inside the partition stays
+on the pin's layer or below, the diffusion area of its driver. ``scripts/part_antenna_lef.py``
+writes it from the partition's final DEF and the kit's cell LEF. An output whose wire climbs
+above the pin's layer (``dump_data[27]`` and ``dump_data[31]`` on the present partition, through
+Metal4) gets no diffusion area, because the kit's rule counts the driver on a layer only where
+metal up to that layer joins it, and OpenROAD's antenna check counts a pin's ``ANTENNADIFFAREA`` on
+every layer whatever layer the entry names. The abstract carries no metal area of the partition's
+own wires, so the top puts an ``sg13g2_antennanp`` within 15 um of each partition input and of
+each gate that a partition output drives.
 
 The top's abstract as the flow writes it (``corr_top.lef``) carries no antenna values, so a chip
 router that reads it cannot count the gates behind the block's inputs. The same script, run on
@@ -405,6 +412,9 @@ one short pulse on clk_div4 and ``rpt_clk``. Release 1.1 is commit b4d4bfc (run 
 release 1.0 commit dc13dbb (run clean-05); the notes at
 those commits describe their layouts. Open:
 
-- The stricter antenna deck of the closing notes was not run on the layouts of run clean-09.
+- The stricter antenna deck (``make strict-antenna-corr_top``) marks the top of run clean-09 at
+  wire9549 (``sg13g2_buf_4``, net ``u_peak.u_lane3.dump_data[31]``) with a cumulative ratio of 463
+  from Metal3 up, against the kit's 200 and the 220 that may stand. The flow of commit fa74a8b
+  adds the missing diodes; its layout (run clean-10) is not signed off yet.
 - The clk_core domain skew in shift mode is 0.5999 ns against 0.6 ns on run clean-09: it passes
   with no margin.

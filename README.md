@@ -15,8 +15,12 @@ east side (drawn as outlines), the west column with the APB bridge, register hub
 canceller and clock generation and the buses to each partition's west pins, and the peak band along
 the south edge with the four lanes and the report formatter.
 
-**The present layouts (run clean-09, flow of commit 63bcab8) are signed off: `signoff run --release`
-passed at both levels on commit fcf23ec, which records their figures in `runs/signoff.csv`.** They mend the clock dividers (review case R19, specification's
+**The layouts of run clean-09 (flow of commit 63bcab8) passed `signoff run --release` at both
+levels on commit fcf23ec, which records their figures in `runs/signoff.csv`, but the stricter
+antenna deck marks their top at one gate, wire9549, with a cumulative ratio of 463 against the
+kit's 200 (an item that the sign-off command does not see). The flow of commit fa74a8b adds the
+missing diodes beside the partitions' pins and loads; its layouts (run clean-10) are not yet
+signed off, and the figures below are clean-09's.** They mend the clock dividers (review case R19, specification's
 Resets section): both dividers hold on one registered copy of the core reset, so no divider flop
 decides on its asynchronous fall, and the locked top testbench's present version (one more full
 `rpt_clk` high phase may begin at either of the first two clk_core edges after `rst_n` falls) passes.
@@ -28,7 +32,8 @@ the same final databases (checksums of `6_final.odb` and `6_final.def` at both l
 equal apart from its date records); the sign-off ran in the clone of run clean-08, whose layouts
 these are (`runs/clean-09.rst`). The steps of `make handoff` (`abstract-corr_top`, `handoff-views`
 with the own scripts' output of this layout, `handoff-readback`) passed their read-back in every
-mode and corner. The stricter antenna deck of the closing notes was not run on these layouts.
+mode and corner. The stricter antenna deck (`make strict-antenna-corr_top`, run on this GDS in
+a fresh build of commit 5eff9ca) fails it at wire9549, as listed under Open.
 
 | figure (top, sign-off, slow corner) | release 1.2 (run clean-07) | target | run clean-09 |
 |---|---|---|---|
@@ -103,7 +108,7 @@ command's run, "scripts" one of `make signoff-scripts` on the same layout.
 | partition utilization | 52% | 51.8% (cell area 301,334 um2 over 582,068 um2 free) | part-08 |
 | partition clock tree | 1.3 ns plus or minus 0.1 ns from its pin | mean 1.345 ns (slow), skew 0.230 ns | part-08 |
 | channels between partitions | 30 um at most | 20.16 um | clean-09 |
-| stricter antenna deck (closing notes) | no mark above 220, aim 200 | partition: no mark (part-08); top: not run on this layout (release 1.2's top: no mark) | part-08, clean-07 |
+| stricter antenna deck (closing notes) | no mark above 220, aim 200 | partition: no mark; top: 463 at wire9549 from Metal3 up (FAIL), 200.4 at `u_canceller.xing_set_qshift[3]` (stands) (`scripts/strict_antenna.py`) | partition of commit fa74a8b, clean-09 |
 | static IR drop | 1.5% per level | partition 0.029%, top 0.043% (0.52 mV) (sign-off) | part-08, clean-09 |
 | DRC, LVS | clean, no waiver | clean at both levels (sign-off) | clean-09 |
 | cells as placed | about 17,000 a partition and 13,000 at the top | 14,621 a partition; 23,146 at the top, cell area 379,132 um2 (release 1.2 targets 26,000 and 380,000 um2) | part-08, clean-09 |
@@ -165,8 +170,15 @@ Closed:
 
 Open:
 
-- The stricter antenna deck of the closing notes (over half an hour at the top) was not run on the
-  present layouts; release 1.2's top had no item over it.
+- The stricter antenna deck fails the top of run clean-09: wire9549 (`sg13g2_buf_4`, net
+  `u_peak.u_lane3.dump_data[31]`) has a cumulative ratio of 463 from Metal3 up, against the kit's
+  limit of 200 and the 220 that may stand. A repair buffer placed after the diodes took the
+  partition's net away from its diode, the ECO gave diodes only to cells new in its own round, and
+  the partition abstract gave the output pin its driver's diffusion, which joins the pin only
+  through Metal4. The flow of commit fa74a8b puts the diodes in after the repairs, checks every
+  partition pin and load in each ECO round, and leaves that diffusion out of the abstract
+  (`doc/integration.rst`, Antenna areas at the ports). Its layouts (run clean-10) are not signed
+  off yet, so the miss stands on the present signed-off layouts.
 - The clk_core domain skew in shift mode is 0.5999 ns against the limit of 0.6 ns (run clean-09): it
   passes with no margin. The latest sinks are the partitions' registers, about 1.46 ns after their
   clock pins, and the pins land at 1.993 to 2.023 ns on this top against 1.819 to 1.860 ns on
@@ -201,6 +213,7 @@ and Python 3 with NumPy.
 | `make signoff-scripts` | flat timing, crossing report, skew and insertion delay, reset receivers, layout targets |
 | `scripts/fourstate.sh` | four-state reset simulation in Icarus |
 | `scripts/scan_shift.py LEVEL NETLIST` | scan shift simulation through every chain |
+| `make strict-antenna-corr_part`, `make strict-antenna-corr_top` | the stricter antenna deck on each level's final GDS (`scripts/strict_antenna.py`: the kit's deck edited at run time, marks named by cell, a metal mark up to 220 stands), also run by `make signoff` |
 | `make part-antenna-lef` | the partition abstract that the top reads and that is handed off: pin antenna areas, TopMetal1 open between the supply straps |
 | `scripts/congestion_map.py` | a congestion picture from the top's global-route guides |
 | `scripts/fit_clock_rc.tcl` | the fit of the top's clock wire values (`flow/corr_top/clock_rc.tcl`) on a routed top and its sign-off extraction (ODB, SDC, SPEF, LIBS, LAYER_PARASITICS, PLATFORM_DIR by environment) |
