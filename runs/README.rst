@@ -405,6 +405,17 @@ the macros leave free.
      - 0
      - 0 (sign-off drc)
      - 379,132 um2 at the top
+   * - `clean-10 <clean-10.rst>`_
+     - 2026-12-28
+     - 156c1ae, flow of fa74a8b
+     - antenna diodes after the pre-route repairs and in every ECO round; stricter antenna deck
+       passes; top sign-off fails slack, own scripts fail shift-mode skew (0.680 ns) and cell area
+     - -0.218 (sign-off)
+     - -0.331
+     - +0.114 (sign-off reports, shift mode, fast corner)
+     - 0
+     - not judged (drc still running at the record)
+     - 380,257 um2 at the top, over the 380,000 target
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,
 for example ``make picture-corr_part PICTURE_STAGE=3_place PICTURE=$PWD/runs/images/part-06_placed.png``.

@@ -19,8 +19,9 @@ the south edge with the four lanes and the report formatter.
 levels on commit fcf23ec, which records their figures in `runs/signoff.csv`, but the stricter
 antenna deck marks their top at one gate, wire9549, with a cumulative ratio of 463 against the
 kit's 200 (an item that the sign-off command does not see). The flow of commit fa74a8b adds the
-missing diodes beside the partitions' pins and loads; its layouts (run clean-10) are not yet
-signed off, and the figures below are clean-09's.** They mend the clock dividers (review case R19, specification's
+missing diodes beside the partitions' pins and loads. Its top (run clean-10) passes the stricter
+deck but misses setup by 0.218 ns, the shift-mode clk_core domain skew (0.680 ns) and the cell
+area target (380,257 um2), so it is not signed off, and the figures below are clean-09's.** They mend the clock dividers (review case R19, specification's
 Resets section): both dividers hold on one registered copy of the core reset, so no divider flop
 decides on its asynchronous fall, and the locked top testbench's present version (one more full
 `rpt_clk` high phase may begin at either of the first two clk_core edges after `rst_n` falls) passes.
@@ -108,7 +109,7 @@ command's run, "scripts" one of `make signoff-scripts` on the same layout.
 | partition utilization | 52% | 51.8% (cell area 301,334 um2 over 582,068 um2 free) | part-08 |
 | partition clock tree | 1.3 ns plus or minus 0.1 ns from its pin | mean 1.345 ns (slow), skew 0.230 ns | part-08 |
 | channels between partitions | 30 um at most | 20.16 um | clean-09 |
-| stricter antenna deck (closing notes) | no mark above 220, aim 200 | partition: no mark; top: 463 at wire9549 from Metal3 up (FAIL), 200.4 at `u_canceller.xing_set_qshift[3]` (stands) (`scripts/strict_antenna.py`) | partition of commit fa74a8b, clean-09 |
+| stricter antenna deck (closing notes) | no mark above 220, aim 200 | partition: no mark; top: 463 at wire9549 from Metal3 up (FAIL), 200.4 at `u_canceller.xing_set_qshift[3]` (stands) (`scripts/strict_antenna.py`) ; run clean-10's top: PASS, two marks of 200.3 stand | partition of commit fa74a8b, clean-09, clean-10 |
 | static IR drop | 1.5% per level | partition 0.029%, top 0.043% (0.52 mV) (sign-off) | part-08, clean-09 |
 | DRC, LVS | clean, no waiver | clean at both levels (sign-off) | clean-09 |
 | cells as placed | about 17,000 a partition and 13,000 at the top | 14,621 a partition; 23,146 at the top, cell area 379,132 um2 (release 1.2 targets 26,000 and 380,000 um2) | part-08, clean-09 |
@@ -177,8 +178,15 @@ Open:
   the partition abstract gave the output pin its driver's diffusion, which joins the pin only
   through Metal4. The flow of commit fa74a8b puts the diodes in after the repairs, checks every
   partition pin and load in each ECO round, and leaves that diffusion out of the abstract
-  (`doc/integration.rst`, Antenna areas at the ports). Its layouts (run clean-10) are not signed
-  off yet, so the miss stands on the present signed-off layouts.
+  (`doc/integration.rst`, Antenna areas at the ports). Its top (run clean-10, `runs/clean-10.rst`)
+  passes the stricter deck, with two marks of 200.3 that stand, but misses three other targets:
+  setup at the slow corner by 0.218 ns (`u_hub.reg_addr[5]` to `u_input.early`, 2 endpoints), the
+  shift-mode clk_core domain skew (0.680 ns against 0.6, the partition clock pins at 2.054 to
+  2.103 ns) and the cell area (380,257 um2 against 380,000, 162 more diodes than clean-09). Its
+  `lvs` check was not reached, because the partition was not signed off in that build folder. The
+  closing rounds add a diode to the same 27 pins and loads in each round, since legalization puts
+  the earlier ones 15 to 30 um away, and some of them are on the partition clock nets. The miss
+  therefore stands on the present signed-off layouts.
 - The clk_core domain skew in shift mode is 0.5999 ns against the limit of 0.6 ns (run clean-09): it
   passes with no margin. The latest sinks are the partitions' registers, about 1.46 ns after their
   clock pins, and the pins land at 1.993 to 2.023 ns on this top against 1.819 to 1.860 ns on
