@@ -70,7 +70,9 @@ The antenna fault is gone, but the layout misses three other targets, so it is n
 
 The sign-off command (``signoff run signoff/corr_top.toml``) passed 26 checks up to ``mutants``,
 ``antenna`` and ``electrical`` among them, failed ``slack`` as above, and ended ``lvs`` in an error
-because the partition had not been signed off in this build folder. The last closing round placed
+because the partition had not been signed off in this build folder. The partition's sign-off then
+gave SIGNOFF PASS (30 passed, ``record`` among them, so its figures equal those recorded for
+part-08), and ``signoff run signoff/corr_top.toml --only lvs`` passed on the top. The last closing round placed
 the partition clock pins at 2.054 to 2.103 ns, 0.049 ns apart, against 1.993 to 2.023 ns in
 clean-09, and the partitions' registers follow their pins, so the shift-mode domain skew grew
 from 0.5999 to 0.680 ns. The diodes that each round adds on the partition clock nets

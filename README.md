@@ -183,7 +183,7 @@ Open:
   setup at the slow corner by 0.218 ns (`u_hub.reg_addr[5]` to `u_input.early`, 2 endpoints), the
   shift-mode clk_core domain skew (0.680 ns against 0.6, the partition clock pins at 2.054 to
   2.103 ns) and the cell area (380,257 um2 against 380,000, 162 more diodes than clean-09). Its
-  `lvs` check was not reached, because the partition was not signed off in that build folder. The
+  `lvs` check passed once the partition was signed off in the same build folder. The
   closing rounds add a diode to the same 27 pins and loads in each round, since legalization puts
   the earlier ones 15 to 30 um away, and some of them are on the partition clock nets. The miss
   therefore stands on the present signed-off layouts.
