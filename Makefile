@@ -146,12 +146,15 @@ eco-round3-corr_top:
 # 300 fF limit, where no later round could see it (run clean-09).
 TOP_RECOVER_GOAL ?= 3000
 
-eco-round4-corr_top:
-	$(call closing_round,eco3,eco4,0,0.6,incremental,1)
-
-# The fourth closing round also isolates weak drivers of long nets on the paths still short of the
+# The last two closing rounds also isolate weak drivers of long nets on the paths still short of the
 # margin (closing.tcl): after the third, sign-off read the canceller's path at -0.205 ns, against
-# +0.149 ns in the round's own timing, with an xnor2_1 taking 0.88 ns on a 78 fF net.
+# +0.149 ns in the round's own timing, with an xnor2_1 taking 0.88 ns on a 78 fF net (run top-09).
+# Isolating them in the third round too lets the last round size the new buffers' paths on their
+# extraction. Without pin swaps the closing rounds have only sizes to change on the path from the
+# register hub to u_input.early, whose nor4_2, nor2_2 and o21ai_1 drive 92 to 143 fF (run clean-10).
+eco-round4-corr_top:
+	$(call closing_round,eco3,eco4,1,0.6,incremental,1)
+
 eco-round5-corr_top:
 	$(call closing_round,eco4,eco5,1,none,incremental,1)
 

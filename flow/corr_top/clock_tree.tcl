@@ -264,7 +264,11 @@ set divider_count [llength [lsearch -all -inline [lmap sink $generation { [[[lin
 if {$divider_count != 2} { utl::error FLW 968 "clock generation has $divider_count divider flops on clk_core, not 2" }
 
 # clock generation: the divider flops and the bypass delays, on one buffer beside them. The bypass
-# delay cells are a buffer stage short of the divider's clock-to-output time, so each gets one ahead.
+# delay cells are two buffer stages short of the divider's clock-to-output time, so each gets two
+# ahead. With one, the divided trees arrived 0.134 ns (clk_div2) and 0.132 ns (clk_div4) earlier in
+# shift mode than in functional mode at the slow corner, 0.05 ns at the fast one (run clean-10), and
+# in shift mode, where the clk_core window holds all three core domains, the lane registers of
+# clk_div4 were the domain's earliest sinks.
 set head [::drive_group sg13g2_buf_8 $core_net $generation]
 set tap [lindex $head 2]
 set dividers {}
@@ -273,6 +277,7 @@ foreach item $generation {
     if {[[[$iterm getInst] getMaster] isSequential]} {
         lappend dividers $iterm
     } else {
+        ::trim_stage $iterm
         ::trim_stage $iterm
     }
 }

@@ -73,8 +73,12 @@ if {$::env(ECO_PARASITICS) eq "max_rc"} {
     # Sizing and pin swaps only: a buffer's or clone's new net would have no parasitics here, and
     # buffering stopped the second closing round on a net whose global route it could not rebuild
     # (RSZ-0074). The first closing round had made no other move (run top-09).
+    # No pin swaps either: the round's view, on the previous extraction, credits a swap with time
+    # that the routed layout does not give. In run clean-10 each closing round swapped the inputs of
+    # gates on the path from u_hub.reg_addr[5] to u_input.early, one way and then back, with one
+    # resize, and read the path at +0.49 ns, while each routed result read it at -0.22 to -0.26 ns.
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-        -skip_buffering -skip_gate_cloning -skip_buffer_removal
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 } else {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 }
