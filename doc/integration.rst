@@ -6,8 +6,8 @@ hardened partition ``corr_part``. The block is placed with its long west edge ag
 front-end and recorder neighbor. It takes ``clk_core`` from the chip clock pad, ``pclk`` and the
 APB signals from the APB controller, and its supply from chip TopMetal2.
 
-The figures in these notes are those of the views of run clean-09 (the flow of commit 63bcab8),
-written by the steps of ``make handoff`` in the clone of that run.
+The figures in these notes are those of the views of run clean-11 (the flow of commit 835b4b2),
+written by the steps of ``make handoff`` in that run's build folder.
 
 Views
 -----
@@ -82,24 +82,24 @@ is missing or a reader refuses it or warns, when a loaded net has no parasitics,
 endpoint other than the forwarded clock's port is unconstrained. ``make handoff`` also fails when
 that report was made on another top database or partition Liberty.
 
-.. list-table:: Read-back of the layouts of run clean-09 (the steps of make handoff in its clone)
+.. list-table:: Read-back of the layouts of run clean-11 (the steps of make handoff in its build folder)
    :header-rows: 1
 
    * - mode, corner
      - setup slack, read-back (sign-off)
      - hold slack, read-back (sign-off)
    * - func, slow
-     - 0.363 ns (0.363 ns)
-     - 0.342 ns (0.342 ns)
+     - 0.549 ns (0.549 ns)
+     - 0.373 ns (0.373 ns)
    * - func, fast
-     - 2.590 ns (2.567 ns)
-     - 0.120 ns (0.120 ns)
+     - 2.572 ns (2.558 ns)
+     - 0.132 ns (0.132 ns)
    * - shift, slow
-     - 13.969 ns (13.969 ns)
-     - 0.314 ns (0.314 ns)
+     - 13.755 ns (13.755 ns)
+     - 0.309 ns (0.309 ns)
    * - shift, fast
-     - 16.882 ns (16.882 ns)
-     - 0.087 ns (0.087 ns)
+     - 16.785 ns (16.785 ns)
+     - 0.082 ns (0.082 ns)
 
 Hand-off constraints
 --------------------
@@ -114,10 +114,10 @@ every corner, so the budgets follow the tree at the fast corner as well. The rep
 against ``rpt_clk``, the generated clock on its port, and needs no latency term.
 
 The table below gives the reference registers that ``make handoff`` wrote into the hand-off
-constraints of run clean-09, with their clock arrival at the slow corner in the flat timing at
-sign-off's extraction (``make signoff-scripts``).
+constraints of run clean-11, with their clock arrival and the clock's mean arrival at the slow
+corner as the hand-off constraints record them.
 
-.. list-table:: Latency terms of run clean-09, slow corner
+.. list-table:: Latency terms of run clean-11, slow corner
    :header-rows: 1
 
    * - level, mode
@@ -126,16 +126,16 @@ sign-off's extraction (``make signoff-scripts``).
      - reference register
    * - ``corr_top``, func
      - ``clk_core``
-     - 3.141 ns (mean 3.148 ns)
+     - 3.125 ns (mean 3.129 ns)
      - ``u_input.xing_host_q[2]``
    * - ``corr_top``, func and shift
      - ``pclk``
-     - 3.054 ns
-     - ``u_apb.address[12]``
+     - 3.054 ns (mean 3.054 ns)
+     - ``u_rst_pclk.stage1``
    * - ``corr_top``, shift
      - ``clk_core``
-     - 3.004 ns (mean 2.999 ns)
-     - ``u_peak.u_lane2.bin0_power[15]``
+     - 3.089 ns (mean 3.089 ns)
+     - ``u_peak.u_lane0.g_list[3].power[27]``
    * - ``corr_part``, func and shift
      - ``clk_core``
      - 1.345 ns (the partition's mean, run part-08)
@@ -153,7 +153,7 @@ top is not affected, because the top times the partition by its Liberty.
 
 The reference registers are chosen at the slow corner. A register's arrival at the fast corner
 differs a little from that corner's mean, so the read-back's fast-corner figures may differ from
-the sign-off command's; on run clean-09 they differ by at most 0.023 ns (func, fast, setup).
+the sign-off command's; on run clean-11 they differ by at most 0.014 ns (func, fast, setup).
 
 Pins and edges
 --------------
@@ -299,7 +299,7 @@ from it.
 
 The specification's static IR-drop limit of 3% per rail is shared between the block's levels,
 because their drops add. The partitions and the top each have 1.5%, measured from their own supply
-pins with an ideal supply. The partition measures 0.029% (run part-08). The top measures 0.043% (0.52 mV, run clean-09). The drop of the
+pins with an ideal supply. The partition measures 0.029% (run part-08). The top measures 0.043% (0.52 mV, run clean-11). The drop of the
 chip grid up to the block's TopMetal2 pins is outside these figures.
 
 Antenna areas at the ports
@@ -320,7 +320,9 @@ each gate that a partition output drives.
 The top's abstract as the flow writes it (``corr_top.lef``) carries no antenna values, so a chip
 router that reads it cannot count the gates behind the block's inputs. The same script, run on
 the top's abstract and final DEF, gives them (``make handoff``, with the top's TopMetal1 blockage
-kept, since the top routes signals on TopMetal1). On the top of run clean-09 they are:
+kept, since the top routes signals on TopMetal1). An output whose wire inside the top climbs above
+the pin's layer gets no diffusion area, as on the partition, so a chip router judges it as
+undriven. On the top of run clean-11 they are:
 
 .. list-table::
    :header-rows: 1
@@ -352,15 +354,15 @@ kept, since the top routes signals on TopMetal1). On the top of run clean-09 the
    * - ``clk_core``, ``pclk``
      - 1.4508
      -
-   * - ``rpt_data``, ``rpt_valid``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      -
-     - 0.7086
-   * - ``rpt_clk``
-     -
-     - 1.4136
+     - 0.7086 (none on ``apb_prdata[28]``)
    * - ``scan_out``
      -
-     - 0.7086 to 1.4136
+     - 0.7086 to 1.4136 (none on ``scan_out[3]`` and ``scan_out[4]``)
+   * - ``rpt_data``, ``rpt_valid``, ``rpt_clk``
+     -
+     - none
 
 Scan
 ----
@@ -401,20 +403,16 @@ inside the block and are not brought out.
 Open items
 ----------
 
-The layouts of run clean-09 (the flow of commit 63bcab8) give SIGNOFF PASS at both levels in their
-release bars (``signoff run --release`` on commit fcf23ec, ``record`` included), and the views of
-this document's tables come from the steps of ``make handoff`` in that run's clone; ``make
-layouts`` in a fresh clone rebuilt the same databases. They hold both clock dividers on one
-registered copy of the core reset (specification, Resets). In the layout of release 1.2 (commit
+The layouts of run clean-11 (the flow of commit 835b4b2) give SIGNOFF PASS at both levels in their
+release bars (``signoff run --record`` for the top's figures, then ``signoff run --release``), and the views of this document's tables come
+from the steps of ``make handoff`` in that run's build folder. They carry a diode beside every
+partition input and every gate that a partition output drives, and the stricter antenna deck
+(``make strict-antenna-corr_top``) passes them with four marks of 200.4 to 200.5 that stand,
+against the kit's 200 and the 220 that may stand. The layouts of run clean-09, signed off before,
+fail that deck at one gate (wire9549, a cumulative ratio of 463). Both hold the clock dividers on
+one registered copy of the core reset (specification, Resets). In the layout of release 1.2 (commit
 682f137, run clean-07) the clk_div4 divider flop takes the asynchronous fall of the core reset at
 the next clk_core edge, so a fall inside that flop's setup window can leave it metastable and give
 one short pulse on clk_div4 and ``rpt_clk``. Release 1.1 is commit b4d4bfc (run clean-06) and
-release 1.0 commit dc13dbb (run clean-05); the notes at
-those commits describe their layouts. Open:
-
-- The stricter antenna deck (``make strict-antenna-corr_top``) marks the top of run clean-09 at
-  wire9549 (``sg13g2_buf_4``, net ``u_peak.u_lane3.dump_data[31]``) with a cumulative ratio of 463
-  from Metal3 up, against the kit's 200 and the 220 that may stand. The flow of commit fa74a8b
-  adds the missing diodes; its layout (run clean-10) is not signed off yet.
-- The clk_core domain skew in shift mode is 0.5999 ns against 0.6 ns on run clean-09: it passes
-  with no margin.
+release 1.0 commit dc13dbb (run clean-05); the notes at those commits describe their layouts. No
+figure of these notes is open.

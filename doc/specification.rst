@@ -511,12 +511,15 @@ fast corner, where every delay is about half as long. SRAM clock pins can lead t
 to 0.2 ns, which helps the read path and the hold at the SRAM inputs.
 
 The top's tree is balanced on placement estimates whose clock wire values are fitted to the routed
-layout (run clean-03). On the layout of run clean-09 (slow corner, routed, without derate; ``make
-signoff-scripts``) the crossing skew is at most 0.343 ns at the slow corner and 0.166 ns at the fast
+layout (run clean-03). On the layout of run clean-11 (slow corner, routed, without derate; ``make
+signoff-scripts``) the crossing skew is at most 0.293 ns at the slow corner and 0.157 ns at the fast
 corner, with positive setup and hold slack on every crossing pair at both corners. The domain skew
-at the slow corner is 0.455 ns in clk_core (0.5999 ns in shift mode, where the divided domains'
-registers join it), 0.154 ns in clk_div2, 0.161 ns in clk_div4 and 0.026 ns in pclk; at the fast
-corner clk_core has 0.255 ns. The insertion delay is at most 3.486 ns (1.547 ns fast). The divider
+at the slow corner is 0.435 ns in clk_core (0.471 ns in shift mode, where the divided domains'
+registers join it), 0.198 ns in clk_div2, 0.169 ns in clk_div4 and 0.026 ns in pclk; at the fast
+corner clk_core has 0.231 ns. The insertion delay is at most 3.461 ns (1.522 ns fast). In shift
+mode the divided trees take the bypass delay cell in place of the divider's clock-to-output time.
+The cell has two buffer stages ahead of it, and the divided registers arrive 0.015 to 0.022 ns
+earlier in shift mode than in functional mode at the slow corner. The divider
 flops are clocked early (0.269 ns), so that clk_div4 reaches the peak band by 3.2 ns. The table
 below gives the crossing registers of release 1.2 (run clean-07), where the crossing skew was at
 most 0.242 ns slow and 0.128 ns fast.
@@ -533,8 +536,8 @@ earliest pin's driver, or that driver's driver, one size down while the pins spa
 0.025 ns, as long as the span narrows and the latest pin gets no later: the partitions' registers
 are clocked about 1.46 ns after their pin, so the latest pin sets the top of the clk_core domain,
 which in shift mode also holds the clk_div4 lane registers (0.6 ns limit). On the top of run
-clean-09 the pins land between 1.993 and 2.023 ns on that extraction (0.030 ns apart), and the
-shift-mode clk_core domain reaches 0.5999 ns, at its limit.
+clean-11 the pins land between 1.962 and 1.998 ns on that extraction (0.036 ns apart), and the
+shift-mode clk_core domain reaches 0.471 ns.
 
 .. list-table::
    :header-rows: 1
@@ -976,10 +979,18 @@ cells, as utilization does.
      - 370, 980
      - 379,132 um2
      - clean-09
+   * - top, a diode beside every partition pin and load
+     - 13,000
+     - 21,809
+     - 2,461
+     - 370, 1,042
+     - 379,736 um2
+     - clean-11
 
 Sequential cells include the clock gates and lockup latches. The sign-off command counts 32,546
 placed cells on the top of run top-10, 22,845 on the top of run top-19, 22,940 on the top of
-release 1.2 and 23,146 on the top of run clean-09, their tie and antenna cells included. For
+release 1.2, 23,146 on the top of run clean-09 and 23,221 on the top of run clean-11, their tie and
+antenna cells included. For
 top-05 it counts 25,549 logic cells and 2,540 registers.
 
 At ``TREE_WIDTH`` 32 the partition is 19% under its estimate of 17,000 cells, because the

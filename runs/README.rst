@@ -416,6 +416,18 @@ the macros leave free.
      - 0
      - not judged (drc still running at the record)
      - 380,257 um2 at the top, over the 380,000 target
+   * - `clean-11 <clean-11.rst>`_
+     - 2026-12-28
+     - 156c1ae, flow of 835b4b2
+     - each diode names the pins it serves; closing rounds size without pin swaps; two stages ahead
+       of each scan-bypass delay; weak drivers isolated in the third closing round too. Stricter
+       antenna deck and every own script pass; sign-off passes every check but ``record``
+     - +0.549 (sign-off)
+     - 0
+     - +0.082 (sign-off, shift mode, fast corner)
+     - 0
+     - clean (sign-off)
+     - 379,736 um2 at the top
 
 The pictures in ``images/`` are rendered by ``scripts/render_layout.py`` from each stage's DEF,
 for example ``make picture-corr_part PICTURE_STAGE=3_place PICTURE=$PWD/runs/images/part-06_placed.png``.

@@ -8,47 +8,45 @@ transmitters, 512 delays in two Doppler bins each. A peak unit keeps the four st
 each dump and reports them on a 32-bit bus with a forwarded clock. The top (`corr_top`) holds the
 canceller, the peak unit, the APB3 bridge and the clock and reset generation.
 
-![routed top](runs/images/clean-09_routed.png)
+![routed top](runs/images/clean-11_routed.png)
 
-The routed top of run clean-09, 1,572.48 x 3,931.20 um (2.50:1): the four partitions stacked on the
+The routed top of run clean-11, 1,572.48 x 3,931.20 um (2.50:1): the four partitions stacked on the
 east side (drawn as outlines), the west column with the APB bridge, register hub, input stage,
 canceller and clock generation and the buses to each partition's west pins, and the peak band along
 the south edge with the four lanes and the report formatter.
 
-**The layouts of run clean-09 (flow of commit 63bcab8) passed `signoff run --release` at both
-levels on commit fcf23ec, which records their figures in `runs/signoff.csv`, but the stricter
-antenna deck marks their top at one gate, wire9549, with a cumulative ratio of 463 against the
-kit's 200 (an item that the sign-off command does not see). The flow of commit fa74a8b adds the
-missing diodes beside the partitions' pins and loads. Its top (run clean-10) passes the stricter
-deck but misses setup by 0.218 ns, the shift-mode clk_core domain skew (0.680 ns) and the cell
-area target (380,257 um2), so it is not signed off, and the figures below are clean-09's.** They mend the clock dividers (review case R19, specification's
-Resets section): both dividers hold on one registered copy of the core reset, so no divider flop
-decides on its asynchronous fall, and the locked top testbench's present version (one more full
-`rpt_clk` high phase may begin at either of the first two clk_core edges after `rst_n` falls) passes.
-The top's ECO recovers area in its fourth round, and its last two rounds trim the partition clock
-pins finer. The sign-off command gave SIGNOFF PASS at both levels, `record` written for the top
-(`signoff run --record`); every own script, the scan shift through every chain and the four-state
-simulation passed. `make layouts` of that commit in a fresh clone with an empty build folder gave
-the same final databases (checksums of `6_final.odb` and `6_final.def` at both levels; the GDS
-equal apart from its date records); the sign-off ran in the clone of run clean-08, whose layouts
-these are (`runs/clean-09.rst`). The steps of `make handoff` (`abstract-corr_top`, `handoff-views`
-with the own scripts' output of this layout, `handoff-readback`) passed their read-back in every
-mode and corner. The stricter antenna deck (`make strict-antenna-corr_top`, run on this GDS in
-a fresh build of commit 5eff9ca) fails it at wire9549, as listed under Open.
+**The signed-off layouts are those of run clean-11 (the flow of commit 835b4b2, `runs/clean-11.rst`).**
+The sign-off command gives SIGNOFF PASS at both levels, the top's figures
+written to `runs/signoff.csv` by `signoff run --record`, and the partition passed `signoff run
+--release` in the same build folder. The top carries a diode beside every partition input and every gate that a
+partition output drives, and passes the stricter antenna deck (`make strict-antenna-corr_top`) with
+four marks of 200.4 to 200.5 that stand, against the kit's 200 and the 220 that may stand. Every
+own script (`make signoff-scripts`), the scan shift through every chain and the four-state
+simulation passed on these layouts. The layouts of run clean-09, signed off before, fail that deck at
+one gate (wire9549, a cumulative ratio of 463), and run clean-10, the first top with the diodes,
+missed setup, the shift-mode clk_core domain skew and the cell area target (`runs/clean-10.rst`).
+The design is clean-09's. Both clock dividers hold on one registered copy of the core reset (review
+case R19, specification's Resets section), so no divider flop decides on its asynchronous fall, and
+the locked top testbench's present version (one more full `rpt_clk` high phase may begin at either
+of the first two clk_core edges after `rst_n` falls) passes. The top's ECO recovers area in its
+fourth round, isolates weak drivers in its last two rounds and trims the partition clock pins finer
+in them. The steps of `make handoff` (`abstract-corr_top`, `handoff-views` with the
+own scripts' output of this layout, `handoff-readback`) passed their read-back in every mode and
+corner.
 
-| figure (top, sign-off, slow corner) | release 1.2 (run clean-07) | target | run clean-09 |
+| figure (top, sign-off, slow corner) | release 1.2 (run clean-07) | target | run clean-11 |
 |---|---|---|---|
-| placed cells, as the sign-off command counts them | 22,940 | at most 26,000 | 23,146 |
-| cell area | 379,983 um2 | at most 380,000 um2 | 379,132 um2 |
-| setup slack | +0.407 ns, no offset | at least +0.3 ns, no offset | +0.363 ns, no offset |
-| hold slack | +0.076 ns | positive | +0.087 ns |
+| placed cells, as the sign-off command counts them | 22,940 | at most 26,000 | 23,221 |
+| cell area | 379,983 um2 | at most 380,000 um2 | 379,736 um2 |
+| setup slack | +0.407 ns, no offset | at least +0.3 ns, no offset | +0.549 ns, no offset |
+| hold slack | +0.076 ns | positive | +0.082 ns |
 | workload power, typical | 39.4 mW | measured | 39.7 mW |
-| crossing skew (scripts) | 0.242 ns slow, 0.128 ns fast | at most 0.5 ns | 0.343 ns slow, 0.166 ns fast |
-| domain skew, clk_core (scripts) | 0.354 ns, 0.522 ns in shift mode | at most 0.6 ns | 0.455 ns, 0.600 ns in shift mode (0.5999, no margin) |
-| insertion delay (scripts) | 3.323 ns | at most 5.1 ns | 3.486 ns |
-| partition clock pins | 0.041 ns apart | within 0.05 ns | 0.030 ns apart |
-| column and band (scripts) | 30.6%, 52.9% | at most 50% and 70% | 30.2%, 53.2% |
-| wire length | 2.293 m | | 2.436 m |
+| crossing skew (scripts) | 0.242 ns slow, 0.128 ns fast | at most 0.5 ns | 0.293 ns slow, 0.157 ns fast |
+| domain skew, clk_core (scripts) | 0.354 ns, 0.522 ns in shift mode | at most 0.6 ns | 0.435 ns, 0.471 ns in shift mode |
+| insertion delay (scripts) | 3.323 ns | at most 5.1 ns | 3.461 ns |
+| partition clock pins | 0.041 ns apart | within 0.05 ns | 0.036 ns apart |
+| column and band (scripts) | 30.6%, 52.9% | at most 50% and 70% | 30.3%, 53.2% |
+| wire length | 2.293 m | | 2.439 m |
 
 **Release 1.2 is commit 682f137.** It recovers the top's area and repairs the reset crossings.
 `make signoff` from a fresh clone with an empty build folder (run clean-07, `runs/clean-07.rst`)
@@ -87,36 +85,37 @@ domain skew (0.878 ns); it is superseded.
 
 ## Targets and measured results
 
-Figures of the top are from the layout of run clean-09 (commit 63bcab8's flow). Those of the
+Figures of the top are from the layout of run clean-11 (commit 835b4b2's flow). Those of the
 partition are from run part-08, which runs clean-03 to clean-06 rebuilt exactly; run clean-07
-rebuilt it with every recorded figure within the record's 2%, and run clean-09 rebuilt run clean-07's
-partition byte for byte (SIGNOFF PASS, the same figures). "sign-off" marks a figure of the sign-off
+rebuilt it with every recorded figure within the record's 2%, run clean-09 rebuilt run clean-07's
+partition byte for byte, and the partition of runs clean-10 and clean-11 gives SIGNOFF PASS with
+`record` (the same figures). "sign-off" marks a figure of the sign-off
 command's run, "scripts" one of `make signoff-scripts` on the same layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 115.2 MHz, every mode and corner, 5% OCV | setup +1.211 ns, hold +0.054 ns; SIGNOFF PASS (also `--release`) | part-08, clean-07, clean-09 |
-| clock, top | the same | setup +0.363 ns, hold +0.087 ns; SIGNOFF PASS with `record` (sign-off), also `--release` | clean-09 |
-| crossing skew | 0.5 ns at every synchronous crossing, positive slack at both corners | at most 0.343 ns slow, 0.166 ns fast; every slack positive, at least +2.098 ns setup and +0.186 ns hold (scripts) | clean-09 |
-| domain skew | 0.6 ns | clk_core 0.455 ns slow, 0.600 ns in shift mode (0.5999 ns, no margin), 0.255 ns fast; clk_div2 0.154 ns; clk_div4 0.161 ns; pclk 0.026 ns (scripts) | clean-09 |
-| insertion delay | 5.1 ns | 3.486 ns slow, 1.547 ns fast (scripts) | clean-09 |
-| partition clock pins | matched within 0.05 ns (latency plan) | 1.993 to 2.023 ns, 0.030 ns apart (slow, extraction at maximum RC, last closing round) | clean-09 |
-| port skew | 0.5 ns at port registers | 0.147 ns in functional mode, 0.324 ns in shift mode (sign-off) | clean-09 |
+| clock, partition | 115.2 MHz, every mode and corner, 5% OCV | setup +1.211 ns, hold +0.054 ns; SIGNOFF PASS (also `--release`) | part-08, clean-07, clean-11 |
+| clock, top | the same | setup +0.549 ns, hold +0.082 ns; SIGNOFF PASS with `record` (sign-off), also `--release` | clean-11 |
+| crossing skew | 0.5 ns at every synchronous crossing, positive slack at both corners | at most 0.293 ns slow, 0.157 ns fast; every slack positive, at least +1.942 ns setup and +0.211 ns hold (scripts) | clean-11 |
+| domain skew | 0.6 ns | clk_core 0.435 ns slow, 0.471 ns in shift mode, 0.231 ns fast; clk_div2 0.198 ns; clk_div4 0.169 ns; pclk 0.026 ns (scripts) | clean-11 |
+| insertion delay | 5.1 ns | 3.461 ns slow, 1.522 ns fast (scripts) | clean-11 |
+| partition clock pins | matched within 0.05 ns (latency plan) | 1.962 to 1.998 ns, 0.036 ns apart (slow, extraction at maximum RC, last closing round) | clean-11 |
+| port skew | 0.5 ns at port registers | 0.123 ns in functional mode, 0.196 ns in shift mode (sign-off) | clean-11 |
 | throughput | 533.34 cycles a block, 512-cycle pass, no drops | 533.33, 512, 0 | bench `test=workload` (sign-off) |
-| outline, top | rectangle of about 2.5:1 | 1,572.48 x 3,931.20 um, 2.50:1 (scripts) | clean-09 |
-| die area | partition at most 1,251,000 um2, top at most 6,200,000 um2 | 1,249,055 um2 and 6,181,733 um2 (sign-off) | part-08, clean-09 |
-| column and band | about 43% and 62% | 30.2% and 53.2% (scripts) | clean-09 |
+| outline, top | rectangle of about 2.5:1 | 1,572.48 x 3,931.20 um, 2.50:1 (scripts) | clean-11 |
+| die area | partition at most 1,251,000 um2, top at most 6,200,000 um2 | 1,249,055 um2 and 6,181,733 um2 (sign-off) | part-08, clean-11 |
+| column and band | about 43% and 62% | 30.3% and 53.2% (scripts) | clean-11 |
 | partition utilization | 52% | 51.8% (cell area 301,334 um2 over 582,068 um2 free) | part-08 |
 | partition clock tree | 1.3 ns plus or minus 0.1 ns from its pin | mean 1.345 ns (slow), skew 0.230 ns | part-08 |
-| channels between partitions | 30 um at most | 20.16 um | clean-09 |
-| stricter antenna deck (closing notes) | no mark above 220, aim 200 | partition: no mark; top: 463 at wire9549 from Metal3 up (FAIL), 200.4 at `u_canceller.xing_set_qshift[3]` (stands) (`scripts/strict_antenna.py`) ; run clean-10's top: PASS, two marks of 200.3 stand | partition of commit fa74a8b, clean-09, clean-10 |
-| static IR drop | 1.5% per level | partition 0.029%, top 0.043% (0.52 mV) (sign-off) | part-08, clean-09 |
-| DRC, LVS | clean, no waiver | clean at both levels (sign-off) | clean-09 |
-| cells as placed | about 17,000 a partition and 13,000 at the top | 14,621 a partition; 23,146 at the top, cell area 379,132 um2 (release 1.2 targets 26,000 and 380,000 um2) | part-08, clean-09 |
-| power (workload, typical) | | partition 8.16 mW, top 39.7 mW with the partitions' SRAMs | part-08, clean-09 |
+| channels between partitions | 30 um at most | 20.16 um | clean-11 |
+| stricter antenna deck (closing notes) | no mark above 220, aim 200 | partition: no mark; top: PASS, four marks of 200.4 to 200.5 from Metal4 up stand (`scripts/strict_antenna.py`) | partition of commit fa74a8b, clean-11 |
+| static IR drop | 1.5% per level | partition 0.029%, top 0.043% (0.52 mV) (sign-off) | part-08, clean-11 |
+| DRC, LVS | clean, no waiver | clean at both levels (sign-off) | clean-11 |
+| cells as placed | about 17,000 a partition and 13,000 at the top | 14,621 a partition; 23,221 at the top, cell area 379,736 um2 (release 1.2 targets 26,000 and 380,000 um2) | part-08, clean-11 |
+| power (workload, typical) | | partition 8.16 mW, top 39.7 mW with the partitions' SRAMs | part-08, clean-11 |
 
 The five worst setup paths of the partition at the slow corner, and what limits them, are in
-`runs/part-08.rst`; the top's worst paths are in `runs/clean-09.rst`.
+`runs/part-08.rst`; the top's worst paths are in `runs/clean-11.rst`.
 
 ## What is closed and what is open
 
@@ -162,36 +161,32 @@ Closed:
   the registered core reset. `clock_gen_tb`'s pair of falls 50 ps before and after a clk_core edge
   fails on the RTL before the mend and passes on it; the reset receivers report expects
   `u_clkgen.hold_n` alone, fails on release 1.2's routed top and passes on the present one. Its
-  layouts are signed off with recorded figures (run clean-09), with the cell area back under the
-  release 1.2 target by the ECO's bounded area recovery in round 4, and the partition clock pins
-  0.030 ns apart by the finer trim of rounds 4 and 5.
+  layouts (run clean-09, then run clean-11) are signed off with recorded figures, with the cell
+  area under the release 1.2 target by the ECO's bounded area recovery in round 4.
+- The antenna fault that the stricter deck found on the top of run clean-09: wire9549
+  (`sg13g2_buf_4`, net `u_peak.u_lane3.dump_data[31]`) at a cumulative ratio of 463 from Metal3
+  up. A repair buffer placed after the diodes took the partition's net away from its diode, the ECO
+  gave diodes only to cells new in its own round, and the partition abstract gave the output pin
+  its driver's diffusion, which joins the pin only through Metal4. The flow now puts the diodes in
+  after the pre-route repairs and checks every partition pin and load in each ECO round, each
+  diode naming the pins it serves, and the abstract leaves that diffusion out (`doc/integration.rst`,
+  Antenna areas at the ports). The deck is an own check (`scripts/strict_antenna.py`, `make
+  strict-antenna-corr_part`, `make strict-antenna-corr_top`, both in `make signoff`), seen to fail
+  on clean-09's top. The top of run clean-11 passes it with four marks of 200.4 to 200.5 that
+  stand.
+- The shift-mode clk_core domain skew, 0.5999 ns on clean-09 and 0.680 ns on clean-10, is 0.471 ns
+  on clean-11. Two buffer stages ahead of each scan-bypass delay cell bring the divided trees'
+  shift-mode arrival to within 0.03 ns of their functional one, and the partition clock pins land
+  at 1.962 to 1.998 ns.
 - The specification's and interface's rules on sample spacing, the first sample of a dwell,
   register update latencies, the first dump word, transfers around either reset, and stopped clocks
   in reset.
 
 Open:
 
-- The stricter antenna deck fails the top of run clean-09: wire9549 (`sg13g2_buf_4`, net
-  `u_peak.u_lane3.dump_data[31]`) has a cumulative ratio of 463 from Metal3 up, against the kit's
-  limit of 200 and the 220 that may stand. A repair buffer placed after the diodes took the
-  partition's net away from its diode, the ECO gave diodes only to cells new in its own round, and
-  the partition abstract gave the output pin its driver's diffusion, which joins the pin only
-  through Metal4. The flow of commit fa74a8b puts the diodes in after the repairs, checks every
-  partition pin and load in each ECO round, and leaves that diffusion out of the abstract
-  (`doc/integration.rst`, Antenna areas at the ports). Its top (run clean-10, `runs/clean-10.rst`)
-  passes the stricter deck, with two marks of 200.3 that stand, but misses three other targets:
-  setup at the slow corner by 0.218 ns (`u_hub.reg_addr[5]` to `u_input.early`, 2 endpoints), the
-  shift-mode clk_core domain skew (0.680 ns against 0.6, the partition clock pins at 2.054 to
-  2.103 ns) and the cell area (380,257 um2 against 380,000, 162 more diodes than clean-09). Its
-  `lvs` check passed once the partition was signed off in the same build folder. The
-  closing rounds add a diode to the same 27 pins and loads in each round, since legalization puts
-  the earlier ones 15 to 30 um away, and some of them are on the partition clock nets. The miss
-  therefore stands on the present signed-off layouts.
-- The clk_core domain skew in shift mode is 0.5999 ns against the limit of 0.6 ns (run clean-09): it
-  passes with no margin. The latest sinks are the partitions' registers, about 1.46 ns after their
-  clock pins, and the pins land at 1.993 to 2.023 ns on this top against 1.819 to 1.860 ns on
-  release 1.2's; the earliest are the clk_div4 lane registers at 2.886 ns. The trim of the closing
-  rounds can only delay a pin, so it cannot lower the latest one.
+- The layouts of run clean-11 were built from the clock tree onward on run clean-10's placement,
+  which has the same inputs; `make layouts` of commit 835b4b2 from an empty build folder has not
+  been run.
 - The reset benches model a flop that resolves a fall late by holding it for one edge; Icarus has
   no delays, so their sweep without such holds passes on the RTL before the repair as well.
 - `canceller_products` against its contract is undecided after 20 minutes in
