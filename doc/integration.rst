@@ -404,7 +404,7 @@ Open items
 ----------
 
 The layouts of run clean-11 (the flow of commit 835b4b2) give SIGNOFF PASS at both levels in their
-release bars (``signoff run --record`` for the top's figures, then ``signoff run --release``), and the views of this document's tables come
+release bars (``signoff run --release`` on commit 7ed5945, ``record`` included), and the views of this document's tables come
 from the steps of ``make handoff`` in that run's build folder. They carry a diode beside every
 partition input and every gate that a partition output drives, and the stricter antenna deck
 (``make strict-antenna-corr_top``) passes them with four marks of 200.4 to 200.5 that stand,

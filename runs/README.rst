@@ -421,7 +421,7 @@ the macros leave free.
      - 156c1ae, flow of 835b4b2
      - each diode names the pins it serves; closing rounds size without pin swaps; two stages ahead
        of each scan-bypass delay; weak drivers isolated in the third closing round too. Stricter
-       antenna deck and every own script pass; sign-off passes every check but ``record``
+       antenna deck and every own script pass; SIGNOFF PASS at both levels with ``--release``
      - +0.549 (sign-off)
      - 0
      - +0.082 (sign-off, shift mode, fast corner)

@@ -152,7 +152,10 @@ gave SIGNOFF PASS (30 passed). The scan shift through every chain of both levels
 simulation passed. ``signoff run signoff/corr_top.toml --record`` then gave SIGNOFF PASS
 (30 passed) and wrote the top's figures to ``runs/signoff.csv``. The steps of ``make handoff``
 (``abstract-corr_top``, ``handoff-views``, ``handoff-readback``) passed their read-back in every
-mode and corner, within 0.014 ns of the sign-off figures.
+mode and corner, within 0.014 ns of the sign-off figures. On commit 7ed5945, which holds those figures,
+``signoff run --release`` gave SIGNOFF PASS for the partition (30 passed) and the top (31 passed,
+``record`` included), and ``.ci/run`` in a fresh clone with an empty home folder passed (10 passed).
+``make strict-antenna-corr_part`` gave no mark on the partition.
 
 .. image:: images/clean-11_routed.png
    :width: 300

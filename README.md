@@ -16,9 +16,8 @@ canceller and clock generation and the buses to each partition's west pins, and 
 the south edge with the four lanes and the report formatter.
 
 **The signed-off layouts are those of run clean-11 (the flow of commit 835b4b2, `runs/clean-11.rst`).**
-The sign-off command gives SIGNOFF PASS at both levels, the top's figures
-written to `runs/signoff.csv` by `signoff run --record`, and the partition passed `signoff run
---release` in the same build folder. The top carries a diode beside every partition input and every gate that a
+They passed `signoff run --release` at both levels on commit 7ed5945, which records the top's
+figures in `runs/signoff.csv` (`record` included). The top carries a diode beside every partition input and every gate that a
 partition output drives, and passes the stricter antenna deck (`make strict-antenna-corr_top`) with
 four marks of 200.4 to 200.5 that stand, against the kit's 200 and the 220 that may stand. Every
 own script (`make signoff-scripts`), the scan shift through every chain and the four-state
