@@ -48,8 +48,7 @@ Result
 ------
 
 The top from its clock tree onward (18:20 to 19:33, eight threads), in a copy of run clean-10's
-build folder, whose synthesis, floorplan and placement have the same inputs as this commit's; a
-``make layouts`` from an empty build folder was not run. The tree came out as before with two more
+build folder, whose synthesis, floorplan and placement have the same inputs as this commit's. The tree came out as before with two more
 buffers, and the base layout's pre-route step placed the same 523 diodes.
 
 ::
@@ -156,6 +155,10 @@ mode and corner, within 0.014 ns of the sign-off figures. On commit 7ed5945, whi
 ``signoff run --release`` gave SIGNOFF PASS for the partition (30 passed) and the top (31 passed,
 ``record`` included), and ``.ci/run`` in a fresh clone with an empty home folder passed (10 passed).
 ``make strict-antenna-corr_part`` gave no mark on the partition.
+
+``make layouts NUM_CORES=8`` in a fresh clone of commit 28e1b82 with an empty build folder (20:30 to
+21:57) gave the same ``6_final.odb`` and ``6_final.def`` as this run at both levels, for the
+top's base layout and each of its five ECO rounds (by checksum).
 
 .. image:: images/clean-11_routed.png
    :width: 300

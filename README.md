@@ -21,7 +21,9 @@ figures in `runs/signoff.csv` (`record` included). The top carries a diode besid
 partition output drives, and passes the stricter antenna deck (`make strict-antenna-corr_top`) with
 four marks of 200.4 to 200.5 that stand, against the kit's 200 and the 220 that may stand. Every
 own script (`make signoff-scripts`), the scan shift through every chain and the four-state
-simulation passed on these layouts. The layouts of run clean-09, signed off before, fail that deck at
+simulation passed on these layouts. `make layouts NUM_CORES=8` in a fresh clone of commit 28e1b82
+with an empty build folder gave the same databases (checksums of `6_final.odb` and `6_final.def`
+of both levels and of every ECO round). The layouts of run clean-09, signed off before, fail that deck at
 one gate (wire9549, a cumulative ratio of 463), and run clean-10, the first top with the diodes,
 missed setup, the shift-mode clk_core domain skew and the cell area target (`runs/clean-10.rst`).
 The design is clean-09's. Both clock dividers hold on one registered copy of the core reset (review
@@ -183,9 +185,6 @@ Closed:
 
 Open:
 
-- The layouts of run clean-11 were built from the clock tree onward on run clean-10's placement,
-  which has the same inputs; `make layouts` of commit 835b4b2 from an empty build folder has not
-  been run.
 - The reset benches model a flop that resolves a fall late by holding it for one edge; Icarus has
   no delays, so their sweep without such holds passes on the RTL before the repair as well.
 - `canceller_products` against its contract is undecided after 20 minutes in
